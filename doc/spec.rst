@@ -1,0 +1,357 @@
+tanager-rob specification
+=========================
+
+tanager-rob is the response reorder quadrant of the memory-cube logic die. Vault controllers
+read DRAM out of order, and tanager-rob puts their read data back into the order that each
+source link asked for before it leaves on one 256-bit response port. It holds four placements
+of one hardened vault partition, ``rob_vault``, under the top level ``tanager_rob``. The die
+carries four quadrants. The process is ASAP7 and every path closes at the slow corner (SS,
+0.63 V, 100 C) at 850 MHz.
+
+The ports, registers and every case in which requests meet are specified in the interface
+description (doc/interface.rst). This document is the plan: units, pipeline, clocking, resets,
+floorplan, power and scan.
+
+Data flow
+---------
+
+A vault controller takes a slot from its partition before it sends a read to its DRAM. The
+partition stores the 64-bit header at that slot in its header table and, when the request's
+link is in ordered mode, appends the slot to that link's order list. The read data comes back
+as 128-bit completion flits, each with its slot and flit index. The partition writes each flit
+into the payload store and sets its bit in the slot's flit mask. A slot is complete when the
+mask equals 0x0F (64 bytes) or 0xFF (128 bytes).
+
+The retire arbiter picks complete slots, as the head of an ordered link's order list or from
+the set of complete unordered slots, and pushes them onto the retire queue. The readout takes
+slots from the retire queue, reads the header with the first flit and then one flit per cycle,
+and sends them to the top on the out stream. The slot is freed when its last flit has been
+read, and a credit goes back to the controller.
+
+The top buffers each partition's flits, pairs them into 256-bit beats and writes the beats into
+the staging FIFO. A response reserves contiguous staging entries and a header FIFO entry when
+its first beat is written, so beats of different partitions can be written interleaved while
+each response leaves the port whole. The port reads the head response as its beats arrive.
+When the last beat of a response is taken, its tag goes into the tag queue of its link, and
+when the link layer takes the tag, a tag credit goes back to the partition that sent the
+response.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Unit
+     - Contents
+   * - rob_vault
+     - slot_allocator
+     - Free slots, allocation, header table write, slot credits, vault_ready
+   * -
+     - completion_writer
+     - Input register, flit checks, flit mask merge, payload write
+   * -
+     - order_lists
+     - Four per-link FIFOs of ORDER_DEPTH slot numbers, each with its head and next entry in
+       registers, and the set of complete unordered slots
+   * -
+     - retire_arbiter
+     - Head-retire pick over four heads and the unordered set, tag credits, retire queue of
+       64 slot numbers
+   * -
+     - readout
+     - Header and payload read, out stream under out credits, slot release
+   * -
+     - payload_store
+     - Eight sram_2p_128x64, four banks deep and two lanes wide
+   * -
+     - header_table
+     - One sram_2p_64x64
+   * - tanager_rob
+     - response_merge
+     - Per-partition input FIFOs of OUT_CREDITS flits, beat packing, write arbitration,
+       reservation, header FIFO
+   * -
+     - staging_fifo
+     - Four sram_2p_128x64 side by side, 128 beats of 256 bits
+   * -
+     - response_port
+     - Output skid buffer, first and last flags, header, tag push
+   * -
+     - tag_return
+     - Four per-link tag queues of 32 entries, tag credit return
+   * -
+     - ahb_registers
+     - AHB-Lite slave and registers, fabric domain
+   * -
+     - config_sync, status_sync
+     - Four-phase handshakes between the fabric and core domains
+   * -
+     - reset_control
+     - Reset synchronizers and the core reset pipeline to the partitions
+
+The wrappers are ``sram_2p_128x64`` and ``sram_2p_64x64`` (the kit's fakeregfile_128x64 and
+fakeregfile_64x64, with our own simulation models, because the kit's models have the wrong
+ports), ``clock_gate`` (ICGx1), ``sync_2ff`` and ``reset_sync``. The 40 macros are eight
+payload and one header macro in each partition and four staging macros in the top.
+
+Sizing parameters
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ORDER_DEPTH
+     - 64
+     - A list can hold every slot, so no per-link limit binds the controller. 32 to 64 is
+       accepted; it is the main lever on partition size
+   * - OUT_CREDITS
+     - 10
+     - Covers the out stream's round trip from the farthest partition with its arbitration
+       wait, about eight cycles
+   * - TAG_CREDITS
+     - 8 per link and partition
+     - Covers the tag round trip of about 17 cycles at one 64-byte response every four
+       cycles, so one link alone can carry a vault's full rate
+   * - Tag queue depth
+     - 32 per link
+     - Four partitions times eight credits, so the queue never fills
+   * - Header FIFO depth
+     - 32
+     - Staging holds at most 64 responses of two beats, but the port drains one beat per
+       cycle, so 32 headers cover the 64 beats that two vaults can stage ahead of the port
+
+Both partition parameters are fixed in the partition's RTL, because the hardened block is
+instantiated without parameter overrides.
+
+Partition pipeline
+------------------
+
+Cycle 0 is the cycle in which a completion flit is on the vault pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - 0 to 1
+     - Input register at the bottom pins
+     - completion_writer
+   * - 1 to 2
+     - Flit checks, mask merge, payload write, slot complete
+     - completion_writer
+   * - 2 to 3
+     - Head-retire pick, retire queue push or bypass
+     - retire_arbiter
+   * - 3 to 5
+     - Header and payload read, bank and lane select, out register at the top pins
+     - readout
+
+The payload store is addressed by slot and flit. The bank is slot bits 5 and 4, the word in
+the bank is slot bits 3 to 0 with the flit index, and lane 0 holds flit bits 63 to 0 and lane
+1 bits 127 to 64. A flit is written in the cycle after it arrives and a slot is read at the
+earliest two cycles after its last flit was written, so the store never reads a word in the
+cycle that writes it.
+
+Head-retire loop
+~~~~~~~~~~~~~~~~
+
+Each link keeps its head slot and the entry behind it in registers, and the next entry is read
+from the FIFO storage off the loop. In one cycle the loop selects the complete bit of each head
+from the slot state, masks the links that hold no tag credit, arbitrates round robin among the
+four heads and the unordered set, pops the winner and takes its tag credit. The unordered set
+is a 64-bit mask of complete unordered slots whose link holds a tag credit, and its pick
+rotates so that no slot waits forever. A link with several complete slots at its head retires
+one per cycle. The retire queue holds 64 slot numbers, one for every slot, so it never stops
+the loop, and the bench asserts that it never overflows. The queue is bypassed when it is
+empty and the readout is idle.
+
+Readout
+~~~~~~~
+
+The readout sends one flit per cycle while it holds an out credit. The header goes with the
+first flit. The top returns a credit each time it takes a flit from its input FIFO, so the
+partition never overruns it. The slot is freed in the cycle after its last flit is read, and
+the partition raises vault_credit with the slot's link.
+
+Top pipeline
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Unit
+   * - 5 to 6
+     - Bus into the band, top input register
+     - response_merge
+   * - 6 to 8
+     - Second flit, beat packing, reservation and staging write
+     - response_merge
+   * - 8 to 10
+     - Staging read, cut through on the head response
+     - staging_fifo
+   * - 10 to 11
+     - Output register, rsp_valid
+     - response_port
+
+The requirement allows 14 cycles from the completion that finishes an ordered head to the
+first beat of its response. We plan 11. The end partitions may need one more register stage on
+the bus, which leaves two cycles of margin. A staging entry is never read in the cycle that
+writes it. The head response is read as its beats arrive, because waiting for all four beats
+of a 128-byte response would take three cycles more.
+
+Write arbitration takes one beat per cycle from the four partitions in round robin. A
+response's first beat can be written only when its staging entries and a header FIFO entry
+are free. Two vaults at full rate give one beat per cycle, which is exactly what the port
+carries, so neither the write side nor the read side may lose a cycle to its own handshakes.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Contents
+   * - core_clk
+     - 1.176 ns (850 MHz)
+     - 34 / 8 ps
+     - Partitions, merge, staging, tag return, core halves of the handshakes
+   * - fabric_clk
+     - 2.5 ns (400 MHz)
+     - 75 / 8 ps
+     - AHB-Lite slave and registers, fabric halves of the handshakes
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - core_clk 1.176 ns, fabric_clk 2.5 ns
+   * - scan_shift
+     - 1
+     - 1
+     - Both at 10 ns, under the same names
+
+Capture is timed by the func constraints. Clock gates take scan_en on their test enable.
+
+The clocks are asynchronous. Every crossing goes through config_sync, status_sync or a reset
+status synchronizer, and has set_max_delay of at most one core period with hold cut.
+
+The top's clock tree delivers core_clk to each partition's clock pin early by the partition's
+own insertion delay, taken per corner from the partition run, so that the partitions' registers
+and the top's registers share one mean arrival. The vault ports go straight from the die edge
+into the partitions, where the top has no rows for hold buffers. The spread left over the four
+positions goes into the partition's vault constraints, as a negative minimum input delay and a
+larger maximum output delay, and the partition repairs its own hold.
+
+Resets
+------
+
+core_rst_n and fabric_rst_n are asserted asynchronously and released through a reset_sync in
+their own domain. Every other flop resets synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The partition's core_rst_n comes from the top's reset pipeline, two flops
+after the top's reset synchronizer, and is synchronous. In test_mode the synchronizers are
+bypassed so that the reset pins control reset directly.
+
+Core reset alone
+  Clears the partitions, the merge, staging, the tag queues and the core halves of the
+  handshakes. vault_ready falls and rises again only when the partition's cfg_valid input is
+  high. cfg_valid is cleared by core reset and set by config_sync's core half when it takes a
+  configuration. While the fabric half sees the core reset through its synchronizer, it
+  withdraws its request and starts none. After the core reset ends it loads the current CONTROL
+  value and sends it, so that the first capture after a core reset is always current. The core
+  half also ignores a request until it has seen the request low once after its reset, so a
+  request left over from before the reset is never captured. Completions that arrive while
+  vault_ready is low are ignored. An AHB access to a core-domain register during core reset
+  gets an ERROR response. CONTROL keeps its value.
+
+Fabric reset alone
+  Returns the registers to their reset values and sends the new CONTROL to the core. A slot
+  keeps the mode that it was allocated with, so traffic continues.
+
+Handshakes
+  The handshakes are four-phase, with each side's control flops on its own reset. The data
+  register has no reset and is loaded only while request and acknowledge are both low, so a
+  reset of the sender cannot change the data under a capture. A reset of one side in any cycle
+  of a transfer ends in idle or in one repeated capture of the same value.
+
+Clock gates
+  The clock_gate wrapper holds its enable on while its domain is in reset, so that every gated
+  flop sees the synchronous reset.
+
+AHB-Lite port in reset
+  The slave's address-phase register has no reset and loads in every cycle in which
+  ahb_hready is high. A transfer whose address phase falls while the slave's internal reset is
+  still held, such as one in the first cycle after fabric_rst_n rises, is therefore kept, and
+  its data phase gets wait states until the internal reset has ended. It then completes as
+  usual, so no transfer is accepted by logic in reset and none is lost.
+
+The minimum reset lengths, and what each must clear, are in the interface description
+(Reset lengths).
+
+Floorplan
+---------
+
+The partition outline is twice as wide as tall, sized from the synthesized cell area and the
+2,481 um2 of its nine macros at 56% utilization. At 20,000 cells of about 0.125 um2 that is
+about 133 by 67 um. The nine macros stand in one row flush with the core's top edge. Each
+payload bank's two lanes face each other (MY and R0) across a shared pin channel, because the
+macro pins are all on the left edge on M4, and the header table sits at the row's center. The
+order lists, slot state and retire logic lie in the band below, near the center. The
+completion input registers lie along the bottom edge under the banks and the allocation logic
+under the header table. Vault pins are on M5 along the bottom edge, under the logic that takes
+them, and the other pins are on M5 around the center of the top edge.
+
+The top places partitions 0 to 3 left to right on the bottom edge, all R0, with channels of at
+most 10 um. The band above is about 42 um tall, set by the 33.6 um staging macros. The staging
+macros stand at the band's center in two facing pairs, with response_port and the rsp_* pins
+above them on the top edge. response_merge lies between the macros and the partition buses, and
+each input FIFO sits above its partition's out pins. tag_return sits beside its pins, and
+ahb_registers and the handshakes beside the AHB pins. core_clk enters at the top edge's center.
+Each vault port of the top sits on the bottom edge directly under its partition pin.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Grid
+     - Static IR drop limit per rail
+   * - rob_vault
+     - M1 and M2 followpins, M5 and M6 straps, M5 straps across the macros' M4 pins, supply
+       pins on M6
+     - 1.0%
+   * - tanager_rob
+     - Followpins and M5 and M6 in the band, M7 straps landing on the partitions' M6, M8 and
+       M9 mesh fed from bumps on M9
+     - 2.0%
+
+The two drops add, so the 3% of the specification is split between the levels. We assume power
+bumps on M9 every 50 um for each rail. Each macro counts 1.5 mW, an estimate.
+
+Scan and clock gating
+---------------------
+
+Full scan uses our own swap to SDFH and stitching by location, because the tool's scan_replace
+fails on ASAP7. SDFH has only QN, so chains invert. Each chain holds under 500 flops of one
+clock. The partition has 12 chains on its own ports (scan_in[11:0], scan_out[11:0]). The top
+brings each partition's chains to top ports and adds 32 core_clk chains and one fabric_clk
+chain. Only reset synchronizer flops stay out of the chains. Clock gates come from the
+clock_gate wrapper on the enables of the order lists, slot state and FIFOs.
