@@ -4,8 +4,9 @@
     "rtl/sram_2p_128x64.v",
     "rtl/sram_2p_64x64.v",
     "rtl/clock_gate.v",
-    "rtl/sync_2ff.v",
-    "rtl/reset_sync.v",
+    "rtl/find_first.v",
+    "rtl/slot_state.v",
+    "rtl/link_order_list.v",
     "rtl/payload_store.v",
     "rtl/header_table.v",
     "rtl/slot_allocator.v",
@@ -14,6 +15,10 @@
     "rtl/retire_arbiter.v",
     "rtl/readout.v",
     "rtl/rob_vault.v",
+    "rtl/sync_2ff.v",
+    "rtl/reset_sync.v",
+    "rtl/flop_fifo.v",
+    "rtl/merge_lane.v",
     "rtl/response_merge.v",
     "rtl/staging_fifo.v",
     "rtl/response_port.v",
@@ -26,14 +31,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "fabric_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "fabric_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fabric_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fabric_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tanager_rob_tb",
-    "files": ["model/reference.sv", "tb/tanager_rob_tb.sv"],
+    "files": [
+      "model/reference.sv",
+      "tb/tanager_rob_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -54,9 +80,24 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/reference.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "rob_vault"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "rob_vault"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/tanager_rob.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/tanager_rob.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

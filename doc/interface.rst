@@ -424,7 +424,11 @@ addresses are supported.
      - Fixed identification value
 
 The core-domain counters are copied to the fabric domain continuously. A read returns a
-value that is at most 24 core_clk cycles plus 6 fabric_clk cycles old.
+value that includes every event on the partitions' status outputs that occurred at least 10
+fabric_clk cycles plus 7 core_clk cycles (33.2 ns at the nominal clocks) before the end of its
+data phase, or 13 fabric_clk plus 9 core_clk cycles (43.1 ns) when every synchronizer on the
+way resolves one cycle late. CORE_ACTIVE rises only once a copy taken after the last reset of
+either domain has arrived, so a counter read never returns a value from before a reset.
 
 .. list-table:: Register access cases
    :header-rows: 1
@@ -445,6 +449,8 @@ value that is at most 24 core_clk cycles plus 6 fabric_clk cycles old.
      - OKAY with no wait state
    * - Address phase during fabric reset
      - Not possible: the master is reset by fabric_rst_n too
+   * - Transfer in its data phase when fabric_rst_n falls
+     - Ended without effect within three fabric_clk cycles of reset (ahb_hreadyout rises)
    * - Address phase in the first cycles after fabric_rst_n rises, while the port's own
        reset is still held
      - Taken; the data phase gets wait states until the internal reset has ended, then
@@ -458,8 +464,11 @@ Resets
 
 core_rst_n is the reset of the quadrant's core domain, shared by the vault controllers and the
 link layer's response and tag state. It clears the partitions, the merge, staging, the tag
-queues and the core halves of the domain crossings. While it is low, vaultN_ready is low,
-rsp_valid and tagL_valid are low, and allocations and completions are ignored. After it rises,
+queues and the core halves of the domain crossings. It reaches the partitions through a
+pipeline, so the ports follow it a few cycles late. Counting the first rising edge of core_clk
+after core_rst_n falls as edge 1, rsp_valid and tagL_valid are low from edge 3 on, and
+vaultN_ready is low and allocations and completions are ignored from edge 4 on, until the
+reset has ended. After it rises,
 the current CONTROL value is sent to the core again, and vaultN_ready rises only once the core
 has taken it. CONTROL keeps its value through a core reset.
 
