@@ -1,0 +1,24 @@
+// Two-port 128 x 64 SRAM with one read and one write port.
+module sram_2p_128x64 (
+    input         clk,
+    input         read_enable,
+    input  [6:0]  read_address,
+    output [63:0] read_data,
+    input         write_enable,
+    input  [6:0]  write_address,
+    input  [63:0] write_data
+);
+
+  fakeregfile_128x64 memory (
+      .rclk      (clk),
+      .ren_in    (read_enable),
+      .raddr_in  (read_address),
+      .rdata_out (read_data),
+      .wclk      (clk),
+      .wen_in    (write_enable),
+      .waddr_in  (write_address),
+      .wdata_in  (write_data),
+      .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
