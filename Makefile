@@ -4,6 +4,7 @@ SHELL := /bin/bash
 include flow/flow.mk
 -include flow/tanager_rob/tanager_rob.mk
 -include model/model.mk
+-include tests/tests.mk
 
 .PHONY: help check
 check:
