@@ -355,3 +355,60 @@ clock. The partition has 12 chains on its own ports (scan_in[11:0], scan_out[11:
 brings each partition's chains to top ports and adds 32 core_clk chains and one fabric_clk
 chain. Only reset synchronizer flops stay out of the chains. Clock gates come from the
 clock_gate wrapper on the enables of the order lists, slot state and FIFOs.
+
+Protocol models
+---------------
+
+The ordering protocol was model-checked in Murphi before the ordering RTL, with two models at
+the smallest size at which requests collide (``make model``, outside CI, rumur with its C
+compiled at -O2). Both finish clean; eight deliberately broken copies are each caught.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - States
+     - Time
+   * - Messages: controller, partition, top and link layer, interleaved
+     - 3 slots, 2 links, 1 tag credit per link, 1 out credit
+     - 2,175,740
+     - 90 s
+   * - Pipeline: the partition cycle by cycle with its tables
+     - 3 slots, 2 links, order depth 3, retire queue 3, 2 tag credits per link
+     - 3,111,432
+     - 129 s
+
+They check that each slot has exactly one owner (free list, controller, partition or retire
+queue), that a response carries its own slot's data, that ordered links keep allocation order,
+that every tag returns once, and that while a read of a link other than a held one is
+outstanding some step moves it on.
+
+Two rules came out of them and are now part of this plan:
+
+- A flit that arrives in the cycle in which its slot is allocated is marked in the input
+  register and dropped at the merge. Without the mark it was written into the new read one
+  cycle later.
+- Unordered complete slots are kept as a set, and only members whose link holds a tag credit
+  are picked. A first-in first-out completion queue, as first planned, let an unordered slot
+  of a link with a stalled tag port block the unordered slots of every other link.
+
+What else had to be decided:
+
+- The retire queue is bypassed when it is empty and the readout is idle or sending its last
+  flit, so back-to-back responses have no gap.
+- An allocation writes slot state, header and order list at the edge that ends its cycle. A
+  released slot can be shown from the next cycle, and an allocation that finds no free slot is
+  dropped even if a slot is released in the same cycle.
+- Returned tag and out credits count from the next cycle, and the pick reads only registered
+  complete bits.
+- The retire queue holds at most the total of the tag credits less one (31) entries, so its 64
+  entries are never the limit.
+
+The messages model treats a response as one message from one partition and takes no resets or
+counters. The pipeline model sends the flits of a half in index order, has no duplicate or
+out-of-range flits (the messages model covers those as an invariant in every state), models
+data only as good or stray, leaves out SRAM read latency and reduces the top to credit returns.
+A held tag port stops only its own link's reads that are already outstanding. A controller that
+keeps allocating for that link will in the end hold every slot on it, which is the controller's
+to avoid.
