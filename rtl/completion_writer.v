@@ -2,6 +2,7 @@
 module completion_writer (
     input              clk,
     input              rst_n,
+    input              pin_rst_n,      // the partition's reset pin, a cycle ahead of rst_n
     input              vault_ready,
 
     input              vault_cpl_valid,
@@ -65,7 +66,7 @@ module completion_writer (
   assign cpl_accept = slot_allocated & ~outside_size & ~duplicate;
 
   always @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || !pin_rst_n)
       stat_drop <= 1'b0;
     else
       stat_drop <= cpl_valid & ~cpl_accept;

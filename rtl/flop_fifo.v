@@ -94,8 +94,19 @@ module flop_fifo #(
   assign head = head_value;
 
   // CHECKS
+  // Checks start once the FIFO has been reset, so a random start is never judged. The flag
+  // drives nothing else and is removed in synthesis.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen) begin
       assert (!(store && full && !pop));
       assert (!(push && !store));
       assert (!(pop && empty));

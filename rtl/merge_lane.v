@@ -1,4 +1,4 @@
-// Input register, flit FIFO and beat packing for one partition's out stream.
+// Input register, beat packing and beat FIFO for one partition's out stream.
 module merge_lane (
     input          clk,
     input          rst_n,
@@ -10,9 +10,9 @@ module merge_lane (
     input          out_last,
     input  [63:0]  out_header,
     input  [127:0] out_data,
-    output reg     out_credit,
+    output reg     out_credit,     // one per beat taken
 
-    // Beat offered for the next cycle, if this lane is not granted in this one
+    // Beat offered for the next cycle
     output         offer,
     output         offer_first,
 
@@ -22,7 +22,9 @@ module merge_lane (
     output         beat_size,      // header bit 13, valid with beat_first
     output [255:0] beat_data,
     output [63:0]  beat_header,
-    input          beat_grant
+    input          beat_grant,
+    output         behind,         // the lane goes ahead of the others
+    output         stored          // a beat waits in the FIFO
 );
 
   // INPUT REGISTER
@@ -65,54 +67,20 @@ module merge_lane (
   always @(posedge header_clk)
     input_header <= out_header;
 
-  // FLIT FIFO
-  // The input register is written into the tail entry in every valid cycle and
-  // kept only when the flit is not taken straight through, so the storage
-  // enable never waits for the grant.
-  wire         fifo_empty;
-  wire [129:0] fifo_head;
-  wire         pop;
-
-  wire         head_valid = input_valid || !fifo_empty;
-  wire [129:0] head       = fifo_empty ? {input_first, input_last, input_data} : fifo_head;
-  wire         bypass     = fifo_empty && pop;
-  wire         fifo_push  = input_valid && !bypass;
-  wire         fifo_pop   = pop && !fifo_empty;
-
-  flop_fifo #(
-      .WIDTH         (130),
-      .DEPTH         (10),
-      .POINTER_WIDTH (4),
-      .COUNT_WIDTH   (4)
-  ) flits (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .store      (input_valid),
-      .push       (fifo_push),
-      .write_data ({input_first, input_last, input_data}),
-      .pop        (fifo_pop),
-      .head       (fifo_head),
-      .empty      (fifo_empty)
-  );
-
-  // BEAT PACKING
-  // Even flits wait in the low half, odd flits leave from the FIFO head.
+  // PAIRING
+  // Even flits wait in the low half. An odd flit in the input register completes a beat.
   reg          low_valid;
   reg          low_first;
   reg  [127:0] low_data;
-  wire         low_load = head_valid && !low_valid;
   wire         low_clk;
-
-  assign pop = head_valid && (!low_valid || beat_grant);
+  wire         low_load = input_valid && !low_valid;
+  wire         paired   = input_valid && low_valid;
 
   always @(posedge clk)
     if (!rst_n)
       low_valid <= 1'b0;
-    else if (low_valid)
-      low_valid <= !beat_grant;
     else
-      low_valid <= head_valid;
+      low_valid <= low_valid ^ input_valid;
 
   clock_gate low_gate (
       .clk         (clk),
@@ -123,26 +91,69 @@ module merge_lane (
   );
 
   always @(posedge low_clk) begin
-    low_first <= head[129];
-    low_data  <= head[127:0];
+    low_first <= input_first;
+    low_data  <= input_data;
   end
 
+  // BEAT FIFO
+  // A complete beat is written into the tail entry in every cycle that forms one, and kept
+  // only when it is not taken straight through, so the storage enable never waits for the
+  // grant. Sixteen credits bound the lane to eight beats.
+  wire         fifo_empty;
+  wire [257:0] fifo_head;
+  wire [257:0] paired_beat = {low_first, input_last, input_data, low_data};
+
+  wire         head_valid = paired || !fifo_empty;
+  wire [257:0] head       = fifo_empty ? paired_beat : fifo_head;
+  wire         bypass     = fifo_empty && beat_grant;
+  wire         fifo_push  = paired && !bypass;
+  wire         fifo_pop   = beat_grant && !fifo_empty;
+
+  flop_fifo #(
+      .WIDTH         (258),
+      .DEPTH         (8),
+      .POINTER_WIDTH (3),
+      .COUNT_WIDTH   (4)
+  ) beats (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .store      (paired),
+      .push       (fifo_push),
+      .write_data (paired_beat),
+      .pop        (fifo_pop),
+      .head       (fifo_head),
+      .empty      (fifo_empty)
+  );
+
+  // Beats leave in order, so the one after a last beat starts a response. Keeping this in
+  // a register keeps the FIFO's read mux off the reservation path.
+  reg head_first;
+
+  always @(posedge clk)
+    if (!rst_n)
+      head_first <= 1'b1;
+    else if (beat_grant)
+      head_first <= head[256];
+
   // CREDIT RETURN
+  // One credit stands for the two flits of a beat, so a lane that leaves beats on
+  // consecutive cycles returns its room as fast as it drains.
   always @(posedge clk)
     if (!rst_n)
       out_credit <= 1'b0;
     else
-      out_credit <= pop;
+      out_credit <= beat_grant;
 
   // HEADERS
-  // At most three responses start within the ten flits that credits allow.
+  // At most four responses start within the sixteen flits that credits allow.
   wire       header_empty;
 
   flop_fifo #(
       .WIDTH         (64),
-      .DEPTH         (3),
+      .DEPTH         (4),
       .POINTER_WIDTH (2),
-      .COUNT_WIDTH   (2)
+      .COUNT_WIDTH   (3)
   ) headers (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -150,20 +161,24 @@ module merge_lane (
       .store      (input_valid && input_first),
       .push       (input_valid && input_first),
       .write_data (input_header),
-      .pop        (beat_grant && beat_first),
+      .pop        (beat_grant && head_first),
       .head       (beat_header),
       .empty      (header_empty)
   );
 
   // OFFER
-  // The arbiter decides one cycle ahead, so the lane predicts its beat for the
-  // next cycle from its own registers and the partition pins. A lane granted
-  // in this cycle has no beat in the next one, which the arbiter knows, so the
-  // offer assumes no grant and the grant never loops back within a cycle.
+  // The arbiter decides one cycle ahead, so the lane predicts its beat for the next cycle
+  // from its own registers, its grant and the partition pins. A lane granted in this cycle
+  // offers again only when a second beat is already on its way, which lets a lane that fell
+  // behind catch up in cycles that the other lanes leave free. That second beat is offered
+  // as if it started a response, so it always waits for header room.
   reg  [3:0] held;                 // copy of the FIFO count
-  wire       idle_pop     = low_load && !fifo_empty;
-  wire       idle_push    = input_valid && !(fifo_empty && low_load);
-  wire [3:0] idle_held    = held + {3'd0, idle_push} - {3'd0, idle_pop};
+  wire       held_one    = held != 4'd0;
+  wire       held_two    = held > 4'd1;
+  wire       held_four   = held > 4'd3;
+  wire       next_paired = out_valid && (low_valid ^ input_valid);
+  wire       offer_kept  = held_one || paired || next_paired;
+  wire       offer_again = held_two || (held_one && paired) || next_paired;
 
   always @(posedge clk)
     if (!rst_n)
@@ -171,25 +186,53 @@ module merge_lane (
     else
       held <= held + {3'd0, fifo_push} - {3'd0, fifo_pop};
 
-  assign offer       = (low_valid || head_valid) && (out_valid || idle_held != 4'd0);
-  assign offer_first = low_valid ? low_first : head[129];
+  assign stored      = held_one;
+  assign offer       = beat_grant ? offer_again : offer_kept;
+  assign offer_first = beat_grant || head_first;
+
+  // PRIORITY
+  // A lane four beats behind goes first, a little before its partition runs out of credits,
+  // because a partition at full rate can catch up only here while a lightly loaded one
+  // catches up by itself. A beat that has waited fifteen cycles also goes first, so no lane
+  // waits for ever behind two that stay behind.
+  reg [3:0] waited;
+
+  always @(posedge clk)
+    if (!rst_n || beat_grant || !head_valid)
+      waited <= 4'd0;
+    else if (waited != 4'd15)
+      waited <= waited + 4'd1;
+
+  assign behind = held_four || (waited == 4'd15 && !beat_grant);
 
   // GRANTED BEAT
-  wire beat_valid = low_valid && head_valid;
-
-  assign beat_first = low_first;
-  assign beat_last  = head[128];
+  assign beat_first = head_first;
+  assign beat_last  = head[256];
   assign beat_size  = beat_header[13];
-  assign beat_data  = {head[127:0], low_data};
+  assign beat_data  = head[255:0];
 
   // CHECKS
+  // Checks start once the lane has been reset, so a random start is never judged. The flag
+  // drives nothing else and is removed in synthesis.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
-      assert (!(beat_grant && !beat_valid));
-      assert (!(low_load && head[128]));
-      assert (!(beat_valid && head[129]));
-      assert (!(beat_valid && beat_first && header_empty));
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen) begin
+      assert (!(beat_grant && !head_valid));
+      assert (!(beat_grant && head[257] != head_first));
+      assert (!(beat_grant && head_first && header_empty));
+      assert (!(low_load && input_last));
+      assert (!(paired && input_first));
       assert (fifo_empty == (held == 4'd0));
+      assert (!(behind && !offer));
+      assert (!(stored && !beat_grant && !offer));
     end
 
 endmodule

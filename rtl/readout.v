@@ -2,6 +2,7 @@
 module readout (
     input              clk,
     input              rst_n,
+    input              pin_rst_n,      // the partition's reset pin, a cycle ahead of rst_n
 
     input              out_credit,
 
@@ -30,12 +31,16 @@ module readout (
     output     [1:0]   release_link
 );
 
-  localparam OUT_CREDITS = 4'd10;
-
   // OUT CREDITS
-  // A credit is spent when the read is issued, so reads in flight are already counted.
+  // Counted in flits and spent when the read is issued, so reads in flight are already
+  // counted. The top returns one pulse for each beat that it takes, worth two flits. A beat
+  // taken at once is back in the count seven cycles after its first flit was issued, so a
+  // stream holds six credits. The other ten let the top's lane fall five beats behind while
+  // it serves other partitions, and catch up afterwards.
+  localparam OUT_CREDITS = 5'd16;
+
   reg       out_credit_q;
-  reg [3:0] credit_count;
+  reg [4:0] credit_count;
   reg       active;
 
   // The size and link of a new slot are looked up in the cycle after it is loaded. Its
@@ -62,7 +67,7 @@ module readout (
       credit_count <= OUT_CREDITS;
     end else begin
       out_credit_q <= out_credit;
-      credit_count <= credit_count + {3'b0, out_credit_q} - {3'b0, issue};
+      credit_count <= credit_count + {3'b0, out_credit_q, 1'b0} - {4'b0, issue};
     end
 
   // SLOT AND FLIT
@@ -93,8 +98,9 @@ module readout (
   reg read_first;
   reg read_last;
 
+  // The out stream falls quiet with the reset pin, a cycle before the rest.
   always @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       read_valid <= 1'b0;
       read_first <= 1'b0;
       read_last  <= 1'b0;

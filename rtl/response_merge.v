@@ -34,6 +34,8 @@ module response_merge (
   wire [3:0]    beat_size;
   wire [1023:0] beat_data;
   wire [255:0]  beat_header;
+  wire [3:0]    behind;
+  wire [3:0]    stored;
 
   genvar n;
   generate
@@ -55,7 +57,9 @@ module response_merge (
           .beat_size   (beat_size[n]),
           .beat_data   (beat_data[256*n +: 256]),
           .beat_header (beat_header[64*n +: 64]),
-          .beat_grant  (grant[n])
+          .beat_grant  (grant[n]),
+          .behind      (behind[n]),
+          .stored      (stored[n])
       );
     end
   endgenerate
@@ -86,12 +90,24 @@ module response_merge (
     end
 
   // ARBITRATION
-  // Round robin, one cycle ahead, over the lanes that offer a beat and were
-  // not granted in this cycle. A first beat also needs a header FIFO entry.
+  // Round robin, one cycle ahead, over the lanes that offer a beat for the
+  // next cycle. A first beat also needs a header FIFO entry.
+  //
+  // Two holds come first. When the lane of the port's head response holds
+  // its next beat, that beat goes ahead, because staging is read in order and
+  // the port would otherwise wait for it. While a lane is behind, the other
+  // lanes hold back, except for the head response. Both holds come from
+  // registers, and a lane that causes one always offers, so they add nothing
+  // to the late inputs of the grant loop.
   reg  [3:0] last_grant;            // one-hot
-  wire [3:0] eligible = offer & ~grant & (~offer_first | {4{header_room}});
-  wire [3:0] after    = eligible & ~((last_grant << 1) - 4'd1);
-  wire [3:0] pick     = |after ? lowest(after) : lowest(eligible);
+  reg  [3:0] port_lane;             // source of the port's head response, a cycle late
+  wire       header_empty;
+  wire [3:0] port_busy = port_lane & ~offer_first & stored;
+  wire [3:0] held_back = (~port_busy & {4{|port_busy}})
+                       | (~behind & {4{|behind}} & (offer_first | ~port_lane));
+  wire [3:0] eligible  = offer & ~held_back & (~offer_first | {4{header_room}});
+  wire [3:0] after     = eligible & ~((last_grant << 1) - 4'd1);
+  wire [3:0] pick      = |after ? lowest(after) : lowest(eligible);
 
   function [3:0] lowest(input [3:0] request);
     lowest = request & ~(request - 4'd1);
@@ -101,8 +117,10 @@ module response_merge (
     if (!rst_n) begin
       grant      <= 4'd0;
       last_grant <= 4'b1000;
+      port_lane  <= 4'd0;
     end else begin
-      grant <= pick;
+      grant     <= pick;
+      port_lane <= {4{~header_empty}} & (4'd1 << head_partition);
       if (|pick)
         last_grant <= pick;
     end
@@ -166,8 +184,6 @@ module response_merge (
   end
 
   // HEADER FIFO
-  wire       header_empty;
-
   flop_fifo #(
       .WIDTH         (66),
       .DEPTH         (32),
@@ -186,8 +202,19 @@ module response_merge (
   );
 
   // CHECKS
+  // Checks start once the merge has been reset, so a random start is never
+  // judged. The flag drives nothing else and is removed in synthesis.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen) begin
       assert ((grant & (grant - 4'd1)) == 4'd0);
       assert (entries_reserved <= 8'd128);
       assert (!(reserve && headers_reserved == 6'd32));

@@ -72,16 +72,25 @@ module response_port (
       .gated_clk   (output_clk)
   );
 
+  // The flags are reset so that they are known from reset on, like rsp_valid.
+  always @(posedge output_clk)
+    if (!rst_n) begin
+      rsp_first <= 1'b0;
+      rsp_last  <= 1'b0;
+    end else if (skid_valid) begin
+      rsp_first <= skid_first;
+      rsp_last  <= skid_last;
+    end else begin
+      rsp_first <= beat_first;
+      rsp_last  <= beat_last;
+    end
+
   always @(posedge output_clk)
     if (skid_valid) begin
-      rsp_first     <= skid_first;
-      rsp_last      <= skid_last;
       rsp_header    <= skid_header;
       rsp_data      <= skid_data;
       rsp_partition <= skid_partition;
     end else begin
-      rsp_first     <= beat_first;
-      rsp_last      <= beat_last;
       rsp_header    <= head_header;
       rsp_data      <= beat_data;
       rsp_partition <= head_partition;
@@ -133,8 +142,19 @@ module response_port (
     end
 
   // CHECKS
+  // Checks start once the port has been reset, so a random start is never judged. The flag
+  // drives nothing else and is removed in synthesis.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen) begin
       assert (occupancy == {1'b0, rsp_valid} + {1'b0, skid_valid} + {1'b0, beat_valid});
       assert (!(skid_valid && !rsp_valid));
     end

@@ -2,6 +2,7 @@
 module retire_arbiter (
     input          clk,
     input          rst_n,
+    input          pin_rst_n,      // the partition's reset pin, a cycle ahead of rst_n
     input          scan_en,
 
     input  [3:0]   tag_credit,
@@ -179,7 +180,7 @@ module retire_arbiter (
                     | ({64{grant[4]}} & candidate_select);
 
   always @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || !pin_rst_n)
       stat_retire <= 1'b0;
     else
       stat_retire <= granted;
@@ -234,8 +235,19 @@ module retire_arbiter (
   assign readout_slot = queue_empty ? winner_slot : queue_entries[6 * queue_read +: 6];
 
   // CHECKS
+  // Checks start once the arbiter has been reset, so a random start is never judged. The flag
+  // drives nothing else and is removed in synthesis.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen) begin
       assert (!(queue_push && !queue_pop && queue_count[6]));
       assert (!(granted && retired[winner_slot]));
     end

@@ -46,7 +46,9 @@ module rob_vault (
 
   // RESET
   // The reset is registered here like every other input, which gives the reset tree a
-  // whole cycle to reach every flop and clock gate.
+  // whole cycle to reach every flop and clock gate. The flops behind vault_ready,
+  // vault_credit, out_valid and the stat outputs also take the pin itself, so that the
+  // ports fall quiet a cycle earlier, together with the top's own outputs.
   reg reset_n;
 
   always @(posedge core_clk)
@@ -111,6 +113,7 @@ module rob_vault (
   slot_allocator slot_allocator (
       .clk                (core_clk),
       .rst_n              (reset_n),
+      .pin_rst_n          (core_rst_n),
       .cfg_valid          (cfg_valid & core_rst_n),
       .cfg_ordered        (cfg_ordered),
       .vault_ready        (vault_ready),
@@ -152,6 +155,7 @@ module rob_vault (
   completion_writer completion_writer (
       .clk             (core_clk),
       .rst_n           (reset_n),
+      .pin_rst_n       (core_rst_n),
       .vault_ready     (vault_ready),
       .vault_cpl_valid (vault_cpl_valid),
       .vault_cpl_slot  (vault_cpl_slot),
@@ -212,6 +216,7 @@ module rob_vault (
   retire_arbiter retire_arbiter (
       .clk                (core_clk),
       .rst_n              (reset_n),
+      .pin_rst_n          (core_rst_n),
       .scan_en            (scan_en),
       .tag_credit         (tag_credit),
       .head_ready         (head_ready),
@@ -231,6 +236,7 @@ module rob_vault (
   readout readout (
       .clk                 (core_clk),
       .rst_n               (reset_n),
+      .pin_rst_n           (core_rst_n),
       .out_credit          (out_credit),
       .load                (readout_load),
       .load_slot           (readout_slot),

@@ -2,6 +2,7 @@
 module slot_allocator (
     input             clk,
     input             rst_n,
+    input             pin_rst_n,     // the partition's reset pin, a cycle ahead of rst_n
 
     input             cfg_valid,
     input      [3:0]  cfg_ordered,
@@ -68,7 +69,7 @@ module slot_allocator (
   assign alloc_ordered = want_ordered & ~link_full;
 
   always @(posedge clk)
-    if (!rst_n)
+    if (!rst_n || !pin_rst_n)
       stat_error <= 1'b0;
     else
       stat_error <= (alloc_valid & ~alloc_take) | (alloc_take & want_ordered & link_full);
@@ -104,9 +105,9 @@ module slot_allocator (
 
   // SLOT CREDIT
   // The slot state is cleared at the same edge, so the freed slot can be shown in the cycle
-  // after the credit.
+  // after the credit. The credit falls quiet with the reset pin, like vault_ready.
   always @(posedge clk)
-    if (!rst_n) begin
+    if (!rst_n || !pin_rst_n) begin
       vault_credit      <= 1'b0;
       vault_credit_link <= 2'b0;
     end else begin

@@ -110,8 +110,19 @@ module staging_fifo (
     end
 
   // CHECKS
+  // Checks start once the buffer has been reset, so a random start is never judged. The flag
+  // drives nothing else and is removed in synthesis.
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
   always @(posedge clk)
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk)
+    if (rst_n && reset_seen) begin
       assert (!(write_valid && written[write_address]));
       assert (!(read && write_here));
       assert (!(read && !written[read_pointer]));

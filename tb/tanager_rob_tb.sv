@@ -55,6 +55,7 @@ package tanager_rob_stimulus;
     int link_budget [4];  // reads left per link, -1 without limit
     int big_pct;
     int alloc_pct;
+    int reads_max;        // reads with flits still to send, 0 without limit
     int cpl_pct;
     int bad_pct;
     int free_pct;
@@ -80,7 +81,7 @@ module tanager_rob_tb;
   localparam bit [11:0] ADDR_ERRORS = 12'h010;
   localparam bit [11:0] ADDR_ID = 12'h014;
 
-  localparam int RESET_GRACE = 3;       // reset synchronizer and pipeline to the partitions
+  localparam int QUIET_EDGE = 3;        // reset synchronizer and pipeline to the partitions
   localparam real GBPS_PER_FLIT = 128.0 * 0.85;
   localparam real GBPS_PER_BEAT = 256.0 * 0.85;
 
@@ -253,7 +254,15 @@ module tanager_rob_tb;
   realtime fabric_rise_time = 0.0;
 
   always @(posedge core_rst_n) core_rise_time = $realtime;
-  always @(negedge core_rst_n) core_fall_time = $realtime;
+  // Edge 1 is the first rising edge of core_clk after core_rst_n falls. An edge at the very
+  // instant of the fall is not counted, whichever process runs first.
+  longint core_edges = 0;
+  longint fall_edges = 0;               // core_clk edges up to the fall of core_rst_n
+
+  always @(negedge core_rst_n) begin
+    core_fall_time = $realtime;
+    fall_edges = core_edges;
+  end
   always @(posedge fabric_rst_n) fabric_rise_time = $realtime;
 
   // STATUS restarts from its reset value after either reset, so CORE_ACTIVE is judged
@@ -269,8 +278,9 @@ module tanager_rob_tb;
   // CORE MONITOR
   longint cycle = 0;
   bit core_in_reset = 1'b1;
-  int reset_cycles = 0;
   bit released_once = 1'b0;
+  bit [3:0] vault_quiet = '0;           // from the quiet edge until vaultN_ready rises again
+  bit port_quiet = 1'b0;
   bit [3:0] ready_up = '0;
   longint ready_rise_cycle [4] = '{default: -1};
   bit any_ready_seen = 1'b0;
@@ -282,15 +292,15 @@ module tanager_rob_tb;
   longint history_errors [256] = '{default: 0};
   longint completed_count = 0;
 
-  // throughput meters, one per vault and one for the port
+  // throughput meters: flits of each vault and beats of the port, then slot credits of each vault
   bit meter_on = 1'b0;
   longint meter_start = 0;
-  longint meter_count [5] = '{default: 0};
-  real meter_sx [5] = '{default: 0.0};
-  real meter_sy [5] = '{default: 0.0};
-  real meter_sxy [5] = '{default: 0.0};
-  real meter_sxx [5] = '{default: 0.0};
-  longint meter_total [5] = '{default: 0};
+  longint meter_count [9] = '{default: 0};
+  real meter_sx [9] = '{default: 0.0};
+  real meter_sy [9] = '{default: 0.0};
+  real meter_sxy [9] = '{default: 0.0};
+  real meter_sxx [9] = '{default: 0.0};
+  longint meter_total [9] = '{default: 0};
 
   function automatic void meter_point(int index, int amount);
     real x = real'(cycle - meter_start);
@@ -326,22 +336,18 @@ module tanager_rob_tb;
 
   always @(posedge core_clk) begin
     model.cycle = cycle;
+    core_edges++;
+    if ($realtime == core_fall_time) fall_edges = core_edges;
+    check_reset_window();
     if (!core_rst_n) begin
       if (!core_in_reset) model.core_reset($realtime);
       core_in_reset = 1'b1;
-      reset_cycles++;
       ready_up = '0;
       any_ready_seen = 1'b0;
-      if (released_once && reset_cycles > RESET_GRACE) begin
-        if (vault_ready !== 4'b0000) model.fail($sformatf("vault_ready %b during core reset", vault_ready));
-        if (rsp_valid !== 1'b0) model.fail("rsp_valid high during core reset");
-        if (tag_valid !== 4'b0000) model.fail($sformatf("tag_valid %b during core reset", tag_valid));
-      end
     end else begin
       if (core_in_reset) begin
         model.core_release($realtime);
         core_in_reset = 1'b0;
-        reset_cycles = 0;
         released_once = 1'b1;
       end
       check_core_outputs();
@@ -365,7 +371,10 @@ module tanager_rob_tb;
         if (vault_ready[v] && alloc_valid[v])
           model.allocate(v, int'(alloc_slot[v]), alloc_header[v]);
       for (int v = 0; v < 4; v++)
-        if (vault_credit[v]) model.credit(v, int'(credit_link[v]));
+        if (vault_credit[v]) begin
+          model.credit(v, int'(credit_link[v]));
+          if (meter_on) meter_point(5 + v, 1);
+        end
 
       if (rsp_valid && rsp_ready) begin
         model.beat(rsp_first, rsp_last, rsp_header, rsp_data);
@@ -390,6 +399,29 @@ module tanager_rob_tb;
       finish_run();
     end
   end
+
+  // What is sampled at an edge was launched by the edge before it. The window of a vault
+  // closes when its ready is seen high again, and the port's when the first vault's is.
+  function automatic void check_reset_window();
+    longint launched = core_edges - 1 - fall_edges;
+    string when = $sformatf("on edge %0d after core_rst_n fell", launched);
+    if (core_rst_n) when = {when, ", before vault_ready rose again"};
+    if (!core_rst_n && launched >= QUIET_EDGE) begin
+      vault_quiet = 4'hF;
+      port_quiet = 1'b1;
+    end
+    for (int v = 0; v < 4; v++) begin
+      if (!vault_quiet[v]) continue;
+      if (vault_credit[v] !== 1'b0) model.fail($sformatf("vault%0d_credit pulsed %s", v, when));
+      if (vault_ready[v] !== 1'b0 && !core_rst_n) model.fail($sformatf("vault%0d_ready high %s", v, when));
+      if (vault_ready[v] === 1'b1 && core_rst_n) vault_quiet[v] = 1'b0;
+    end
+    if (port_quiet) begin
+      if (rsp_valid !== 1'b0) model.fail($sformatf("rsp_valid high %s", when));
+      if (tag_valid !== 4'b0000) model.fail($sformatf("tag_valid %b %s", tag_valid, when));
+      if (vault_ready != 4'b0000 && core_rst_n) port_quiet = 1'b0;
+    end
+  endfunction
 
   function automatic void check_core_outputs();
     if (!released_once) return;
@@ -654,6 +686,8 @@ module tanager_rob_tb;
   read_plan accepted_plans [$];
   int controller_credits [4] = '{default: 64};
   bit [3:0] junk_when_not_ready = '0;
+  bit probe_on = 1'b0;
+  read_plan probe_plans [4][$];
   bit [3:0] force_alloc = '0;
   int unsigned header_serial = 1;
   bit [10:0] next_tag [4] = '{default: '0};
@@ -669,6 +703,7 @@ module tanager_rob_tb;
     for (int l = 0; l < 4; l++) profile[v].link_budget[l] = -1;
     profile[v].big_pct = 50;
     profile[v].alloc_pct = 100;
+    profile[v].reads_max = 0;
     profile[v].cpl_pct = 100;
     profile[v].bad_pct = 0;
     profile[v].free_pct = 0;
@@ -878,6 +913,13 @@ module tanager_rob_tb;
         cpl_valid[v] = 1'b1;
       end
     end else begin
+      // mode probes, one read on the vault's own link every other cycle
+      if (probe_on && cycle % 2 == 0 && waiting[v].size() == 0) begin
+        read_plan plan = make_plan(v, v, 1'b0);
+        waiting[v].push_back(plan);
+        probe_plans[v].push_back(plan);
+      end
+
       // new reads
       if (profile[v].enable && waiting[v].size() < 2) begin
         read_plan plan = random_plan(v);
@@ -885,7 +927,8 @@ module tanager_rob_tb;
       end
 
       // allocation
-      if (waiting[v].size() > 0 && (controller_credits[v] > 0 || force_alloc[v]) && chance(profile[v].alloc_pct)) begin
+      if (waiting[v].size() > 0 && (controller_credits[v] > 0 || force_alloc[v])
+          && (profile[v].reads_max == 0 || active[v].size() < profile[v].reads_max) && chance(profile[v].alloc_pct)) begin
         read_plan plan = waiting[v].pop_front();
         plan.slot = int'(alloc_slot[v]);
         plan.alloc_cycle = cycle;
@@ -1316,12 +1359,40 @@ module tanager_rob_tb;
     check_counters("heads");
   endtask
 
+  // With 64-byte reads alone, a slot credit stands for four flits read out of the partition.
+  // The credits come at an even pace, whereas the port interleaves the other vaults.
+  task automatic check_full_rate(int v, int length, bit by_credits, string where);
+    real rate = 0.0;
+    string measure = "delivers";
+    meter_clear();
+    meter_start = cycle;
+    meter_on = 1'b1;
+    cycles(length);
+    meter_on = 1'b0;
+    rate = meter_slope(v) * GBPS_PER_FLIT;
+    if (by_credits) begin
+      rate = 4.0 * meter_slope(5 + v) * GBPS_PER_FLIT;
+      measure = "frees slots at";
+    end
+    $display("%s: vault %0d %s %.2f Gb/s; at the port vaults 0 to 3 deliver %.2f, %.2f, %.2f and %.2f Gb/s, the port %.2f",
+             where, v, measure, rate,
+             meter_slope(0) * GBPS_PER_FLIT, meter_slope(1) * GBPS_PER_FLIT,
+             meter_slope(2) * GBPS_PER_FLIT, meter_slope(3) * GBPS_PER_FLIT, meter_slope(4) * GBPS_PER_BEAT);
+    if ($rtoi(rate * 10.0 + 0.5) < 1088)
+      model.fail($sformatf("%s: vault %0d at %.1f Gb/s, expected 108.8", where, v, rate));
+  endtask
+
+  function automatic bit large_reads_live(int v);
+    foreach (model.live[header])
+      if (model.live[header].vault == v && model.live[header].big) return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic test_tagstall();
     read_plan plans [$];
     int previous_count [4];
     int begin_count [4];
     longint phase_end;
-    real rate;
 
     // link 1 stalled with more link 1 reads than tag credits
     configure(4'h2);
@@ -1394,15 +1465,27 @@ module tanager_rob_tb;
     profile[2].half_gap_max = 16;
     profile[2].latency_max = 24;
     cycles(600);
-    meter_clear();
-    meter_start = cycle;
-    meter_on = 1'b1;
-    cycles(1600);
-    meter_on = 1'b0;
-    rate = meter_slope(2) * GBPS_PER_FLIT;
-    $display("tagstall: vault 2 with link 1 alone delivers %.2f Gb/s while tag0_ready is low", rate);
-    if ($rtoi(rate * 10.0 + 0.5) < 1088)
-      model.fail($sformatf("tagstall: vault 2 at %.1f Gb/s, expected 108.8", rate));
+    check_full_rate(2, 1600, 1'b0, "tagstall, link 1 alone");
+
+    // vault 2 moves to 64-byte reads, and the other vaults add 10% and 20% of a vault's rate
+    // on links 1 to 3, which leaves the port room
+    profile[2].big_pct = 0;
+    for (int v = 0; v < 4; v++) begin
+      if (v == 2) continue;
+      profile[v].enable = 1'b1;
+      profile[v].links = 4'hE;
+      profile[v].big_pct = 50;
+      profile[v].cpl_pct = v == 1 ? 20 : 10;
+      profile[v].reads_max = 4;
+      profile[v].earliest = 1'b1;
+      profile[v].gap_max = 0;
+      profile[v].half_gap_max = 16;
+      profile[v].latency_max = 24;
+    end
+    for (int t = 0; t < 5000 && large_reads_live(2); t++) cycles(1);
+    cycles(600);
+    if (large_reads_live(2)) model.fail("tagstall: 128-byte reads of vault 2 still outstanding");
+    check_full_rate(2, 8000, 1'b1, "tagstall, beside light traffic");
     for (int v = 0; v < 4; v++)
       if (model.responses[v][0] - begin_count[v] > TAG_CREDITS)
         model.fail($sformatf("tagstall: vault %0d sent %0d link 0 responses with tag0_ready low",
@@ -1624,36 +1707,113 @@ module tanager_rob_tb;
     end
   endtask
 
+  // Each vault probes its own link every other cycle behind an ordered read that is held
+  // back, so a probe that stays behind it was allocated ordered. The four probes of one cycle
+  // give the value that the core held in that cycle.
+  task automatic probe_fabric_cut(bit [3:0] old_value, int offset, string where);
+    bit [3:0] new_value = ~old_value;
+    read_plan blockers [$];
+    read_plan plans [$];
+    bit [3:0] mode_seen [longint];
+    bit [3:0] vault_seen [longint];
+    longint release_cycle;
+    longint done_cycle;
+    int step = 0;
+    int samples = 0;
+    bit error;
+
+    configure(4'hF);
+    for (int v = 0; v < 4; v++) begin
+      read_plan blocker = make_plan(v, v, 1'b0);
+      push_plan(blocker);
+      blockers.push_back(blocker);
+    end
+    wait_allocated(blockers, 50, where);
+    configure(old_value);
+
+    foreach (probe_plans[v]) probe_plans[v].delete();
+    probe_on = 1'b1;
+    ahb_write(ADDR_CONTROL, 32'(new_value), error);
+    #(core_period * real'(offset) + 0.0003);
+    fabric_rst_n = 1'b0;
+    #(fabric_reset_ns());
+    fabric_rst_n = 1'b1;
+    release_cycle = cycle;
+    wait_config(where);
+    done_cycle = cycle;
+    cycles(8);
+    probe_on = 1'b0;
+
+    // unordered probes leave, ordered ones wait for their blocker
+    foreach (probe_plans[v]) foreach (probe_plans[v][i]) begin
+      plans.push_back(probe_plans[v][i]);
+      send_in_order(probe_plans[v][i]);
+    end
+    for (int t = 0; t < 2000 && !controllers_idle(); t++) cycles(1);
+    cycles(60);
+    foreach (plans[i]) begin
+      longint at = plans[i].alloc_cycle;
+      if (!plans[i].accepted) continue;
+      if (!vault_seen.exists(at)) begin
+        vault_seen[at] = '0;
+        mode_seen[at] = '0;
+      end
+      vault_seen[at][plans[i].vault] = 1'b1;
+      mode_seen[at][plans[i].vault] = !model.started(plans[i].header);
+    end
+    foreach (vault_seen[at]) begin
+      bit [3:0] value = mode_seen[at];
+      int rank = value == old_value ? 0 : value == new_value ? 1 : 2;
+      string what;
+      if (vault_seen[at] != 4'hF) continue;
+      samples++;
+      what = $sformatf("%s: links ordered %b in cycle %0d (fabric_rst_n rose in cycle %0d, CONFIG_DONE seen in %0d), CONTROL went from %b to %b",
+                       where, value, at, release_cycle, done_cycle, old_value, new_value);
+      if (at < release_cycle && rank == 2) model.fail({what, ", a value that was never written"});
+      else if (value != old_value && value != new_value && value != 4'h0) model.fail({what, ", a mix"});
+      else if (at >= done_cycle && value != 4'h0) model.fail({what, ", expected the reset value"});
+      else if (rank < step) model.fail({what, ", an earlier value again"});
+      if (rank > step) step = rank;
+    end
+    if (samples < 8) model.fail($sformatf("%s: only %0d cycles probed on all four links", where, samples));
+
+    foreach (blockers[i]) begin
+      send_in_order(blockers[i]);
+      plans.push_back(blockers[i]);
+    end
+    wait_finished(plans, 600, where);
+  endtask
+
   // A reset of either side started in every cycle of a CONTROL transfer. After a core
-  // reset the value written is in force; after a fabric reset it is the reset value, and
-  // while the fabric side is held in reset the core keeps the old or the new value whole.
+  // reset the value written is in force. Around a fabric reset the core keeps the old or the
+  // new value whole and then takes the reset value, in that order.
   task automatic test_xfer_resets();
     bit [3:0] old_value = 4'h5;
+    bit [3:0] cut_values [6] = '{4'h5, 4'hA, 4'h3, 4'hC, 4'h6, 4'h9};
     bit [3:0] seen;
     bit error;
     rsp_ready_pct = 100;
     configure(old_value);
     for (int side = 0; side < 3; side++) begin
+      if (side == 2) configure(old_value);
       for (int offset = 0; offset < 40; offset++) begin
         bit [3:0] new_value = ~old_value;
-        string where = $sformatf("xfer_resets %s, offset %0d",
-                                 side == 0 ? "core" : side == 1 ? "fabric" : "long fabric", offset);
+        string kinds [3] = '{"core", "fabric", "long fabric"};
+        string where = $sformatf("xfer_resets %s, offset %0d", kinds[side], offset);
+        if (side == 1) begin
+          probe_fabric_cut(cut_values[offset % 6], offset, where);
+          if (vault_ready != 4'hF) model.fail($sformatf("%s: vault_ready %b", where, vault_ready));
+          continue;
+        end
         ahb_write(ADDR_CONTROL, 32'(new_value), error);
         #(core_period * real'(offset) + 0.0003);
         if (side == 0) begin
           core_rst_n = 1'b0;
           #(core_reset_ns());
           core_rst_n = 1'b1;
-          wait_ready(300, where);
           expect_modes(new_value, where);
+          wait_ready(300, where);
           old_value = new_value;
-        end else if (side == 1) begin
-          fabric_rst_n = 1'b0;
-          #(fabric_reset_ns());
-          fabric_rst_n = 1'b1;
-          wait_config(where);
-          expect_modes(4'h0, where);
-          configure(old_value);
         end else begin
           fabric_rst_n = 1'b0;
           #(fabric_reset_ns());
