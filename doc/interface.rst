@@ -467,7 +467,8 @@ link layer's response and tag state. It clears the partitions, the merge, stagin
 queues and the core halves of the domain crossings. It reaches the partitions through a
 pipeline, so the ports follow it a few cycles late. Counting the first rising edge of core_clk
 after core_rst_n falls as edge 1, vaultN_ready, rsp_valid and tagL_valid are low from edge 3
-on, and allocations and completions are ignored from then until vaultN_ready rises again. After it rises,
+on, vaultN_credit does not pulse from edge 3 on, and allocations and completions are ignored
+from then until vaultN_ready rises again. After it rises,
 the current CONTROL value is sent to the core again, and vaultN_ready rises only once the core
 has taken it. CONTROL keeps its value through a core reset.
 

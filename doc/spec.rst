@@ -70,8 +70,8 @@ Units
      - One sram_2p_64x64
    * - tanager_rob
      - response_merge
-     - Per-partition input FIFOs of OUT_CREDITS flits, beat packing, write arbitration,
-       reservation, header FIFO
+     - Per-partition lanes (flit pairing, a FIFO of eight beats, a header FIFO of four),
+       write arbitration, reservation, header FIFO
    * -
      - staging_fifo
      - Four sram_2p_128x64 side by side, 128 beats of 256 bits
@@ -110,9 +110,12 @@ Sizing parameters
      - A list can hold every slot, so no per-link limit binds the controller. 32 to 64 is
        accepted; it is the main lever on partition size
    * - OUT_CREDITS
-     - 10
-     - Covers the out stream's round trip from the farthest partition with its arbitration
-       wait, about eight cycles
+     - 16 flits
+     - The top returns one credit pulse, worth two flits, for each beat that it takes. A
+       beat taken at once is back in the count seven cycles after its first flit was read, so
+       a stream holds six credits. The other ten let the lane fall five beats behind while the
+       arbiter serves other partitions, and catch up afterwards. With ten, a vault at full
+       rate lost up to 10 Gb/s beside light traffic on the other vaults
    * - TAG_CREDITS
      - 8 per link and partition
      - Covers the tag round trip of about 17 cycles at one 64-byte response every four
@@ -124,6 +127,22 @@ Sizing parameters
      - 32
      - Staging holds at most 64 responses of two beats, but the port drains one beat per
        cycle, so 32 headers cover the 64 beats that two vaults can stage ahead of the port
+
+Size
+~~~~
+
+The requirements estimate 20,000 cells per partition and 13,000 in the top. At first synthesis
+with ORDER_DEPTH at its bound of 64 the partition has 17,596 logic cells (24,348 with buffers,
+flops, clock gates and ties). Halving ORDER_DEPTH to 32 would remove about half of the order
+lists' 7,300 cells and take the partition further from the estimate, so ORDER_DEPTH stays at 64.
+
+The top has 37,596 cells and 13,050 flops, nearly three times the estimate. Most of it is
+storage that the plan itself asks for: the four input FIFOs of ten 130-bit flits (5,200
+flops), the 32-entry header FIFO and the per-partition header FIFOs, and the four 32-entry tag
+queues that the per-partition tag credits need (1,872 flops). We correct the planned size of
+the top to 38,000 cells. It stays under the sign-off size check's ceiling of 1.5 times the
+locked 26,000, which is 39,000, with little room, so any later growth of the top's storage must
+be weighed against that ceiling.
 
 Both partition parameters are fixed in the partition's RTL, because the hardened block is
 instantiated without parameter overrides.
@@ -175,8 +194,8 @@ Readout
 ~~~~~~~
 
 The readout sends one flit per cycle while it holds an out credit. The header goes with the
-first flit. The top returns a credit each time it takes a flit from its input FIFO, so the
-partition never overruns it. The slot is freed in the cycle after its last flit is read, and
+first flit. The top returns one credit pulse, worth two flits, each time it takes a beat from
+the partition's lane, so the partition never overruns it. The slot is freed in the cycle after its last flit is read, and
 the partition raises vault_credit with the slot's link.
 
 Top pipeline
@@ -207,9 +226,12 @@ the bus, which leaves two cycles of margin. A staging entry is never read in the
 writes it. The head response is read as its beats arrive, because waiting for all four beats
 of a 128-byte response would take three cycles more.
 
-Write arbitration takes one beat per cycle from the four partitions in round robin. A
-response's first beat can be written only when its staging entries and a header FIFO entry
-are free. Two vaults at full rate give one beat per cycle, which is exactly what the port
+Write arbitration takes one beat per cycle from the four partitions in round robin, and may
+grant one lane on consecutive cycles. Two holds, both made from registers, come first: the
+lane of the port's head response goes first when it holds that response's next beat, and a
+lane four beats behind goes first. A beat that has waited 15 cycles is taken next, so no lane
+waits without bound. A response's first beat can be written only when a header FIFO entry is
+free. Thirty-two headers cover at most 128 beats, so staging never fills first. Two vaults at full rate give one beat per cycle, which is exactly what the port
 carries, so neither the write side nor the read side may lose a cycle to its own handshakes.
 
 Clocks and modes
@@ -263,7 +285,10 @@ Resets
 ------
 
 core_rst_n and fabric_rst_n are asserted asynchronously and released through a reset_sync in
-their own domain. Every other flop resets synchronously, because no ASAP7 scan flop has an
+their own domain. The synchronizer's output also follows its pin, so reset is asserted in the
+cycle in which the pin falls. The partition's event outputs (vault_credit, out_valid and the
+stat outputs) and vault_ready follow its own reset pin, so they fall a cycle before its
+internal reset register. Every other flop resets synchronously, because no ASAP7 scan flop has an
 asynchronous reset. The partition's core_rst_n comes from the top's reset pipeline, two flops
 after the top's reset synchronizer, and is synchronous. In test_mode the synchronizers are
 bypassed so that the reset pins control reset directly.
@@ -318,7 +343,12 @@ under the header table. Vault pins are on M5 along the bottom edge, under the lo
 them, and the other pins are on M5 around the center of the top edge.
 
 The top places partitions 0 to 3 left to right on the bottom edge, all R0, with channels of at
-most 10 um. The band above is about 42 um tall, set by the 33.6 um staging macros. The staging
+most 10 um. A strip of eight rows under the partitions holds only the vault ports' buffers,
+because every switching port needs a buffer and the vault ports otherwise meet only partition
+pins. The band above was planned at about 42 um, set by the 33.6 um staging macros. A trial
+global route at 42.12 um overflowed by 1,595, all of it in the column of staging bank 0 and
+mostly on M6 across the macros, so the band is 45.36 um (168 rows), which routes without
+overflow. The staging
 macros stand at the band's center in two facing pairs, with response_port and the rsp_* pins
 above them on the top edge. response_merge lies between the macros and the partition buses, and
 each input FIFO sits above its partition's out pins. tag_return sits beside its pins, and
