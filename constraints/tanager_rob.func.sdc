@@ -33,7 +33,7 @@ set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 88} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -80,10 +80,10 @@ set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
 set_output_delay {*}$fabric_outside -max 1250 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
-set_input_delay {*}$fabric_outside -max 1250 [get_ports {scan_in[80]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[80]}]
-set_output_delay {*}$fabric_outside -max 1250 [get_ports {scan_out[80]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[80]}]
+set_input_delay {*}$fabric_outside -max 1250 [get_ports {scan_in[88]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[88]}]
+set_output_delay {*}$fabric_outside -max 1250 [get_ports {scan_out[88]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[88]}]
 
 # RESETS
 # Both resets are asserted without a clock and released through reset_sync, so they are bounded like a crossing and their hold is cut.

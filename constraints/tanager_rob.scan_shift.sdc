@@ -29,7 +29,7 @@ set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 80} {incr chain} {
+for {set chain 0} {$chain < 88} {incr chain} {
     lappend core_scan_in [get_ports "scan_in\[$chain\]"]
     lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
@@ -62,10 +62,10 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 # FABRIC_CLK PORTS
 set fabric_outside [at_mean_arrival fabric_clk]
 
-set_input_delay {*}$fabric_outside -max 4000 [get_ports {scan_in[80]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[80]}]
-set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[80]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[80]}]
+set_input_delay {*}$fabric_outside -max 4000 [get_ports {scan_in[88]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[88]}]
+set_output_delay {*}$fabric_outside -max 4000 [get_ports {scan_out[88]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[88]}]
 
 set_input_delay {*}$fabric_outside -max 4000 $ahb_inputs
 set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
@@ -73,8 +73,9 @@ set_output_delay {*}$fabric_outside -max 4000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # RESETS
-# With the synchronizers bypassed the reset pins still switch without a clock, so they keep the functional bound and their hold is cut.
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
+# With the synchronizers bypassed the reset pins still switch without a clock, so they keep the functional bound into the registers and their hold is cut.
+# The bound ends at registers only. The bypass also reaches ahb_hreadyout and ahb_hresp through gates, and a max delay there would count from the pin against their 4000 ps output delay. The tester holds both resets through shift, so those outputs are read only from the registers' paths.
+set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to [all_registers]
 # The tester holds both resets steady while it shifts, so no hold check applies from the pins.
 set_false_path -hold -from $reset_ports
 

@@ -49,12 +49,12 @@ Clock, reset and test
      - Scan shift enable, 0 in functional operation
    * - scan_in
      - in
-     - 81
-     - Scan chain inputs. Bits 12N+11 to 12N are partition N's chains, bits 79 to 48 the
-       top's core_clk chains and bit 80 its fabric_clk chain
+     - 89
+     - Scan chain inputs. Bits 12N+11 to 12N are partition N's chains, bits 87 to 48 the
+       top's core_clk chains and bit 88 its fabric_clk chain
    * - scan_out
      - out
-     - 81
+     - 89
      - Scan chain outputs, numbered as scan_in
 
 Vault port N (bottom edge)

@@ -382,8 +382,8 @@ Scan and clock gating
 Full scan uses our own swap to SDFH and stitching by location, because the tool's scan_replace
 fails on ASAP7. SDFH has only QN, so chains invert. Each chain holds under 500 flops of one
 clock. The partition has 12 chains on its own ports (scan_in[11:0], scan_out[11:0]). The top
-brings each partition's chains to top ports and adds 32 core_clk chains and one fabric_clk
-chain. Only reset synchronizer flops stay out of the chains. Clock gates come from the
+brings each partition's chains to top ports and adds 40 core_clk chains and one fabric_clk
+chain. The top's 16,190 core_clk flops need 33 chains under 500; 40 leave room for growth. Only reset synchronizer flops stay out of the chains. Clock gates come from the
 clock_gate wrapper on the enables of the order lists, slot state and FIFOs.
 
 Protocol models

@@ -8,11 +8,38 @@ source flow/$level/settings.tcl
 set_thread_count $::env(NUM_THREADS)
 
 # LIBRARIES
+# Placement reads the slow corner alone. A later stage names its corners before it sources this
+# file, and each corner then gets its own libraries. The macros have a typical view only, which
+# every corner shares.
 source $platform/liberty_suppressions.tcl
-foreach vt $place_vts {
-    foreach lib [cell_libs $vt SS] { read_liberty $lib }
+if {![info exists corners]} { set corners SS }
+
+# The kit holds a second, newer SIMPLE RVT FF file. The oldest of each group is the one that
+# matches the rest of the set, and the one that sign-off reads.
+proc corner_libs {vt corner} {
+    set files {}
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        set found [lsort [glob -nocomplain $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_2*.lib*]]
+        if {![llength $found]} { error "no $group Liberty file for ${vt}VT $corner" }
+        lappend files [lindex $found 0]
+    }
+    return $files
 }
-foreach macro $macro_masters { read_liberty [macro_lib $macro] }
+
+if {[llength $corners] == 1} {
+    foreach vt $place_vts {
+        foreach lib [corner_libs $vt $corners] { read_liberty $lib }
+    }
+    foreach macro $macro_masters { read_liberty [macro_lib $macro] }
+} else {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach vt $place_vts {
+            foreach lib [corner_libs $vt $corner] { read_liberty -corner $corner $lib }
+        }
+        foreach macro $macro_masters { read_liberty -corner $corner [macro_lib $macro] }
+    }
+}
 
 # Only the floorplan reads LEF. Later stages take the libraries from the database.
 proc read_lefs {} {

@@ -61,6 +61,44 @@ build/%/7_repair.odb: build/%/6_gpl.odb $(OR_COMMON) flow/report.tcl flow/repair
 build/%/8_dpl.odb: build/%/7_repair.odb $(OR_COMMON) flow/report.tcl flow/detail_place.tcl FORCE
 	$(call run_stage,$*,8_dpl,$(OPENROAD) flow/detail_place.tcl)
 
+# From the clock tree on, a stage loads the SS, TT and FF corners and reports at each.
+OR_CORNERS = $(OR_COMMON) flow/corners.tcl
+
+.PRECIOUS: build/%/9_cts.odb build/%/10_grt.odb build/%/11_route.odb build/%/13_eco.odb \
+	build/%/final.odb build/%/final.gds build/%/views/views.stamp
+
+build/%/9_cts.odb: build/%/8_dpl.odb $(OR_CORNERS) flow/cts.tcl FORCE
+	$(call run_stage,$*,9_cts,$(OPENROAD) flow/cts.tcl)
+
+build/%/10_grt.odb: build/%/9_cts.odb $(OR_CORNERS) flow/global_route.tcl FORCE
+	$(call run_stage,$*,10_grt,$(OPENROAD) flow/global_route.tcl)
+
+# Detailed routing may take more threads than the other stages, when the machine allows.
+ROUTE_THREADS ?= $(NUM_THREADS)
+
+build/%/11_route.odb: build/%/10_grt.odb $(OR_CORNERS) flow/detail_route.tcl FORCE
+	$(call run_stage,$*,11_route,NUM_THREADS=$(ROUTE_THREADS) \
+		openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl)
+
+# A level named here has an ECO on its routed database, which the final stage then takes.
+ECO_LEVELS = rob_vault
+final_source = build/$1/$(if $(filter $1,$(ECO_LEVELS)),13_eco,11_route).odb
+
+build/%/13_eco.odb: build/%/11_route.odb $(OR_CORNERS) flow/%/eco.tcl FORCE
+	$(call run_stage,$*,13_eco,$(OPENROAD) flow/$*/eco.tcl)
+
+build/%/final.odb: $$(call final_source,$$*) $(OR_CORNERS) flow/final.tcl flow/stream.py FORCE
+	$(call run_stage,$*,12_final,FINAL_SOURCE=$< $(OPENROAD) flow/final.tcl)
+
+build/%/final.gds: build/%/final.odb ; @test -f $@
+
+# VIEWS
+# The abstract and one Liberty view a corner, each from a session of its own, into build/LEVEL/views.
+VIEW_CORNERS = SS TT FF
+build/%/views/views.stamp: build/%/final.odb $(OR_CORNERS) flow/views.tcl FORCE
+	$(call run_stage,$*,views,for view in lef $(VIEW_CORNERS); do \
+		VIEW=$$view STAGE=views_$$view $(OPENROAD) flow/views.tcl || exit 1; done && touch $@)
+
 # SHORT NAMES
 %-synth: build/%/1_synth.v ; @:
 %-floorplan: build/%/2_floorplan.odb ; @:
@@ -70,6 +108,11 @@ build/%/8_dpl.odb: build/%/7_repair.odb $(OR_COMMON) flow/report.tcl flow/detail
 %-gpl: build/%/6_gpl.odb ; @:
 %-repair: build/%/7_repair.odb ; @:
 %-dpl: build/%/8_dpl.odb ; @:
+%-cts: build/%/9_cts.odb ; @:
+%-grt: build/%/10_grt.odb ; @:
+%-route: build/%/11_route.odb ; @:
+%-final: build/%/final.gds ; @:
+%-views: build/%/views/views.stamp ; @:
 
 # CHECKS
 # The targets check on the placed design, and once on a settings file with the utilization
@@ -106,6 +149,20 @@ check-faults-%: build/%/8_dpl.odb flow/check_faults.tcl
 			|| { tail -5 build/$*/bad/$$fault.log; echo "the $$fault run failed for another reason"; exit 1; }; \
 	done
 
+# The clock tree check, handed faults on the tree that it must refuse. Not part of CI.
+CLOCK_FAULTS = clock_slew port_skew
+
+check-clock-faults-%: build/%/9_cts.odb flow/check_clock_faults.tcl flow/corners.tcl
+	@mkdir -p build/$*/bad
+	@for fault in $(CLOCK_FAULTS); do \
+		if LEVEL=$* STAGE=faults_clock FAULT=$$fault $(OPENROAD) flow/check_clock_faults.tcl \
+			> build/$*/bad/$$fault.log 2>&1; then \
+			tail -5 build/$*/bad/$$fault.log; echo "the $$fault fault was not refused"; exit 1; \
+		fi; \
+		grep -m1 'FAIL:' build/$*/bad/$$fault.log | sed "s/^/$$fault refused: /" \
+			|| { tail -5 build/$*/bad/$$fault.log; echo "the $$fault run failed for another reason"; exit 1; }; \
+	done
+
 early-%: build/%/8_dpl.odb
 	signoff run signoff/$*.toml --early build/$*/8_dpl.odb --out build/$*/signoff_early -j $(NUM_THREADS)
 
@@ -128,3 +185,19 @@ picture-%: build/%/8_dpl.odb flow/picture.tcl
 	LEVEL=$* ODB=build/$*/8_dpl.odb PNG=runs/$*_place.png \
 		xvfb-run -a openroad -no_init -no_splash -gui flow/picture.tcl > build/$*/logs/picture.log 2>&1 \
 		|| { tail -20 build/$*/logs/picture.log; exit 1; }
+
+# The routed partition, reduced to a small palette for the run record.
+route-picture-%: build/%/final.odb flow/picture.tcl
+	@mkdir -p runs
+	LEVEL=$* ODB=$< PNG=build/$*/reports/route.png \
+		xvfb-run -a openroad -no_init -no_splash -gui flow/picture.tcl > build/$*/logs/route_picture.log 2>&1 \
+		|| { tail -20 build/$*/logs/route_picture.log; exit 1; }
+	convert build/$*/reports/route.png -colors 32 runs/$*_route.png
+
+# SIGN-OFF
+# Every check on the final layout; it takes long, so run it in the background. SIGNOFF_ARGS=--record
+# renews the level's row in runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+signoff-%: build/%/final.gds build/%/views/views.stamp
+	signoff run signoff/$*.toml -j $(NUM_THREADS) --out build/signoff/$*_full $(SIGNOFF_ARGS)

@@ -7,9 +7,9 @@ module tanager_rob (
     input          test_mode,
     input          scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  [80:0]  scan_in,         // bits 80 to 48 are stitched after placement
+    input  [88:0]  scan_in,         // bits 88 to 48 are stitched after placement
     /* verilator lint_on UNUSEDSIGNAL */
-    output [80:0]  scan_out,
+    output [88:0]  scan_out,
 
     output         vault0_ready,
     input          vault0_alloc_valid,
@@ -254,7 +254,7 @@ module tanager_rob (
   );
 
   // Top chains are stitched after placement
-  assign scan_out[80:48] = 33'd0;
+  assign scan_out[88:48] = 41'd0;
 
   // MERGE
   wire         write_valid;

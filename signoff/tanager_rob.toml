@@ -2,6 +2,9 @@ include = "signoff/tanager_rob.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+vault_views = "build/tanager_rob/abstract"
+
 [files]
 synth = "build/tanager_rob/1_synth.v"
 odb = "build/tanager_rob/final.odb"
@@ -55,11 +58,250 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
+# POWER
+# Bumps on M9 every 50 um for each rail, each pad as points along the strap under it
+# (flow/tanager_rob/bumps.tcl).
+[power]
+sources.VDD = [
+    ["M9", 51.696, 30.505],
+    ["M9", 51.696, 34.005],
+    ["M9", 51.696, 37.505],
+    ["M9", 51.696, 41.005],
+    ["M9", 51.696, 44.505],
+    ["M9", 51.696, 80.505],
+    ["M9", 51.696, 84.005],
+    ["M9", 51.696, 87.505],
+    ["M9", 51.696, 91.005],
+    ["M9", 51.696, 94.505],
+    ["M9", 94.896, 30.505],
+    ["M9", 94.896, 34.005],
+    ["M9", 94.896, 37.505],
+    ["M9", 94.896, 41.005],
+    ["M9", 94.896, 44.505],
+    ["M9", 94.896, 80.505],
+    ["M9", 94.896, 84.005],
+    ["M9", 94.896, 87.505],
+    ["M9", 94.896, 91.005],
+    ["M9", 94.896, 94.505],
+    ["M9", 138.096, 30.505],
+    ["M9", 138.096, 34.005],
+    ["M9", 138.096, 37.505],
+    ["M9", 138.096, 41.005],
+    ["M9", 138.096, 44.505],
+    ["M9", 138.096, 80.505],
+    ["M9", 138.096, 84.005],
+    ["M9", 138.096, 87.505],
+    ["M9", 138.096, 91.005],
+    ["M9", 138.096, 94.505],
+    ["M9", 202.896, 30.505],
+    ["M9", 202.896, 34.005],
+    ["M9", 202.896, 37.505],
+    ["M9", 202.896, 41.005],
+    ["M9", 202.896, 44.505],
+    ["M9", 202.896, 80.505],
+    ["M9", 202.896, 84.005],
+    ["M9", 202.896, 87.505],
+    ["M9", 202.896, 91.005],
+    ["M9", 202.896, 94.505],
+    ["M9", 246.096, 30.505],
+    ["M9", 246.096, 34.005],
+    ["M9", 246.096, 37.505],
+    ["M9", 246.096, 41.005],
+    ["M9", 246.096, 44.505],
+    ["M9", 246.096, 80.505],
+    ["M9", 246.096, 84.005],
+    ["M9", 246.096, 87.505],
+    ["M9", 246.096, 91.005],
+    ["M9", 246.096, 94.505],
+    ["M9", 289.296, 30.505],
+    ["M9", 289.296, 34.005],
+    ["M9", 289.296, 37.505],
+    ["M9", 289.296, 41.005],
+    ["M9", 289.296, 44.505],
+    ["M9", 289.296, 80.505],
+    ["M9", 289.296, 84.005],
+    ["M9", 289.296, 87.505],
+    ["M9", 289.296, 91.005],
+    ["M9", 289.296, 94.505],
+    ["M9", 354.096, 30.505],
+    ["M9", 354.096, 34.005],
+    ["M9", 354.096, 37.505],
+    ["M9", 354.096, 41.005],
+    ["M9", 354.096, 44.505],
+    ["M9", 354.096, 80.505],
+    ["M9", 354.096, 84.005],
+    ["M9", 354.096, 87.505],
+    ["M9", 354.096, 91.005],
+    ["M9", 354.096, 94.505],
+    ["M9", 397.296, 30.505],
+    ["M9", 397.296, 34.005],
+    ["M9", 397.296, 37.505],
+    ["M9", 397.296, 41.005],
+    ["M9", 397.296, 44.505],
+    ["M9", 397.296, 80.505],
+    ["M9", 397.296, 84.005],
+    ["M9", 397.296, 87.505],
+    ["M9", 397.296, 91.005],
+    ["M9", 397.296, 94.505],
+    ["M9", 440.496, 30.505],
+    ["M9", 440.496, 34.005],
+    ["M9", 440.496, 37.505],
+    ["M9", 440.496, 41.005],
+    ["M9", 440.496, 44.505],
+    ["M9", 440.496, 80.505],
+    ["M9", 440.496, 84.005],
+    ["M9", 440.496, 87.505],
+    ["M9", 440.496, 91.005],
+    ["M9", 440.496, 94.505],
+    ["M9", 505.296, 30.505],
+    ["M9", 505.296, 34.005],
+    ["M9", 505.296, 37.505],
+    ["M9", 505.296, 41.005],
+    ["M9", 505.296, 44.505],
+    ["M9", 505.296, 80.505],
+    ["M9", 505.296, 84.005],
+    ["M9", 505.296, 87.505],
+    ["M9", 505.296, 91.005],
+    ["M9", 505.296, 94.505],
+    ["M9", 548.496, 30.505],
+    ["M9", 548.496, 34.005],
+    ["M9", 548.496, 37.505],
+    ["M9", 548.496, 41.005],
+    ["M9", 548.496, 44.505],
+    ["M9", 548.496, 80.505],
+    ["M9", 548.496, 84.005],
+    ["M9", 548.496, 87.505],
+    ["M9", 548.496, 91.005],
+    ["M9", 548.496, 94.505]
+]
+sources.VSS = [
+    ["M9", 26.896, 30.505],
+    ["M9", 26.896, 34.005],
+    ["M9", 26.896, 37.505],
+    ["M9", 26.896, 41.005],
+    ["M9", 26.896, 44.505],
+    ["M9", 26.896, 80.505],
+    ["M9", 26.896, 84.005],
+    ["M9", 26.896, 87.505],
+    ["M9", 26.896, 91.005],
+    ["M9", 26.896, 94.505],
+    ["M9", 70.096, 30.505],
+    ["M9", 70.096, 34.005],
+    ["M9", 70.096, 37.505],
+    ["M9", 70.096, 41.005],
+    ["M9", 70.096, 44.505],
+    ["M9", 70.096, 80.505],
+    ["M9", 70.096, 84.005],
+    ["M9", 70.096, 87.505],
+    ["M9", 70.096, 91.005],
+    ["M9", 70.096, 94.505],
+    ["M9", 113.296, 30.505],
+    ["M9", 113.296, 34.005],
+    ["M9", 113.296, 37.505],
+    ["M9", 113.296, 41.005],
+    ["M9", 113.296, 44.505],
+    ["M9", 113.296, 80.505],
+    ["M9", 113.296, 84.005],
+    ["M9", 113.296, 87.505],
+    ["M9", 113.296, 91.005],
+    ["M9", 113.296, 94.505],
+    ["M9", 178.096, 30.505],
+    ["M9", 178.096, 34.005],
+    ["M9", 178.096, 37.505],
+    ["M9", 178.096, 41.005],
+    ["M9", 178.096, 44.505],
+    ["M9", 178.096, 80.505],
+    ["M9", 178.096, 84.005],
+    ["M9", 178.096, 87.505],
+    ["M9", 178.096, 91.005],
+    ["M9", 178.096, 94.505],
+    ["M9", 221.296, 30.505],
+    ["M9", 221.296, 34.005],
+    ["M9", 221.296, 37.505],
+    ["M9", 221.296, 41.005],
+    ["M9", 221.296, 44.505],
+    ["M9", 221.296, 80.505],
+    ["M9", 221.296, 84.005],
+    ["M9", 221.296, 87.505],
+    ["M9", 221.296, 91.005],
+    ["M9", 221.296, 94.505],
+    ["M9", 264.496, 30.505],
+    ["M9", 264.496, 34.005],
+    ["M9", 264.496, 37.505],
+    ["M9", 264.496, 41.005],
+    ["M9", 264.496, 44.505],
+    ["M9", 264.496, 80.505],
+    ["M9", 264.496, 84.005],
+    ["M9", 264.496, 87.505],
+    ["M9", 264.496, 91.005],
+    ["M9", 264.496, 94.505],
+    ["M9", 329.296, 30.505],
+    ["M9", 329.296, 34.005],
+    ["M9", 329.296, 37.505],
+    ["M9", 329.296, 41.005],
+    ["M9", 329.296, 44.505],
+    ["M9", 329.296, 80.505],
+    ["M9", 329.296, 84.005],
+    ["M9", 329.296, 87.505],
+    ["M9", 329.296, 91.005],
+    ["M9", 329.296, 94.505],
+    ["M9", 372.496, 30.505],
+    ["M9", 372.496, 34.005],
+    ["M9", 372.496, 37.505],
+    ["M9", 372.496, 41.005],
+    ["M9", 372.496, 44.505],
+    ["M9", 372.496, 80.505],
+    ["M9", 372.496, 84.005],
+    ["M9", 372.496, 87.505],
+    ["M9", 372.496, 91.005],
+    ["M9", 372.496, 94.505],
+    ["M9", 415.696, 30.505],
+    ["M9", 415.696, 34.005],
+    ["M9", 415.696, 37.505],
+    ["M9", 415.696, 41.005],
+    ["M9", 415.696, 44.505],
+    ["M9", 415.696, 80.505],
+    ["M9", 415.696, 84.005],
+    ["M9", 415.696, 87.505],
+    ["M9", 415.696, 91.005],
+    ["M9", 415.696, 94.505],
+    ["M9", 458.896, 30.505],
+    ["M9", 458.896, 34.005],
+    ["M9", 458.896, 37.505],
+    ["M9", 458.896, 41.005],
+    ["M9", 458.896, 44.505],
+    ["M9", 458.896, 80.505],
+    ["M9", 458.896, 84.005],
+    ["M9", 458.896, 87.505],
+    ["M9", 458.896, 91.005],
+    ["M9", 458.896, 94.505],
+    ["M9", 523.696, 30.505],
+    ["M9", 523.696, 34.005],
+    ["M9", 523.696, 37.505],
+    ["M9", 523.696, 41.005],
+    ["M9", 523.696, 44.505],
+    ["M9", 523.696, 80.505],
+    ["M9", 523.696, 84.005],
+    ["M9", 523.696, 87.505],
+    ["M9", 523.696, 91.005],
+    ["M9", 523.696, 94.505],
+    ["M9", 566.896, 30.505],
+    ["M9", 566.896, 34.005],
+    ["M9", 566.896, 37.505],
+    ["M9", 566.896, 41.005],
+    ["M9", 566.896, 44.505],
+    ["M9", 566.896, 80.505],
+    ["M9", 566.896, 84.005],
+    ["M9", 566.896, 87.505],
+    ["M9", 566.896, 91.005],
+    ["M9", 566.896, 94.505]
+]
+
 [[macro]]
 name = "rob_vault"
-lef = "build/tanager_rob/abstract/rob_vault.lef"
+lef = "$vault_views/rob_vault.lef"
 gds = "build/rob_vault/final.gds"
-lib = { slow = "build/tanager_rob/abstract/rob_vault_placed_SS.lib", typical = "build/tanager_rob/abstract/rob_vault_placed_TT.lib", fast = "build/tanager_rob/abstract/rob_vault_placed_FF.lib" }
+lib = { slow = "$vault_views/rob_vault_SS.lib", typical = "$vault_views/rob_vault_TT.lib", fast = "$vault_views/rob_vault_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -124,8 +124,8 @@ module tanager_rob_tb;
   logic fabric_rst_n = 1'b0;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [80:0] scan_in = '0;
-  wire [80:0] scan_out;
+  logic [88:0] scan_in = '0;
+  wire [88:0] scan_out;
 
   // VAULT PORTS
   wire [3:0] vault_ready;

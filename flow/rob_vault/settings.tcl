@@ -31,6 +31,10 @@ set clock_port core_clk
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_routing_layers {M4 M6}
+set routing_adjustment {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2}   ;# share of each layer held back
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set route_slack_floor -20               ;# ps at global route, below which detailed routing waits
 
 # POWER
 set strap_pitch 5.4
@@ -47,3 +51,19 @@ set scan_async_ports {}
 # PLACEMENT AND REPAIR
 set place_density 0.62
 set setup_margin 0
+set hold_margin 8                       ;# ps
+
+# CLOCK TREE
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_sink_cluster {20 30}          ;# registers a leaf buffer, diameter in um
+set clock_gate_cluster {10 20}          ;# the same for the clock gates
+set clock_gate_cells {ICGx2_ASAP7_75t_R 8 ICGx3_ASAP7_75t_R}   ;# the second above that many registers
+set clock_gate_span 15.0                ;# um, width plus height of one gate's registers
+set clock_balance_buffers {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead 115                ;# ps at SS, of the macros' feed before the registers' mean
+set macro_clock_window 10               ;# ps either side of it
+set clock_slew_limit 60                 ;# ps at registers, TT
+set port_skew_limit 30                  ;# ps from the mean, at every corner

@@ -59,24 +59,34 @@ close $input
 close $output
 if {$dropped == 0} { fail "constraints/rob_vault.func.sdc has no set_driving_cell to leave out" }
 
+# A source with a clock tree has only the root buffer on the clock port's net. Its views then
+# carry the tree's latency in every arc, and the clock pin the root buffer's capacitance.
+set tree [expr {[llength [[[[ord::get_db_block] findBTerm $clock_port] getNet] getITerms]] < 8}]
+if {$tree} { set ::clock_tree_built 1 }
 tee -variable log [list read_sdc $sdc]
 if {[regexp {\[WARNING STA-\d+\]} $log]} { fail "$sdc: $log" }
 unset_case_analysis [get_ports scan_en]
 
 # PARASITICS
 source $platform/setRC.tcl
+if {$tree} {
+    set_propagated_clock [all_clocks]
+    set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -placement
 
 # LIBERTY
-set name rob_vault_placed_$view
-set lib $out/$name.lib
+set stage [file rootname [file tail $source]]
+set name rob_vault_${stage}_$view
+set lib $out/rob_vault_$view.lib
 write_timing_model -library_name $name -cell_name rob_vault $lib
 
 # The view is marked as an estimate inside the file too, since it outlives this build.
 set file [open $lib]
 set text [read $file]
 close $file
-set note "/* Estimate at $view from the placed, unrouted partition [file tail $source]: ideal clock, parasitics from placement. */"
+set clocks [expr {$tree ? "propagated clock" : "ideal clock"}]
+set note "/* Estimate at $view from the unrouted partition [file tail $source]: $clocks, parasitics from placement. */"
 if {![regsub {^(\s*library\s*\([^)]*\)\s*\{)} $text "\\1\n  $note" text]} { fail "no library group in $lib" }
 set file [open $lib w]
 puts -nonewline $file $text

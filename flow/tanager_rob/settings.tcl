@@ -7,17 +7,26 @@ set synth_blackboxes {}
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64 rob_vault} ;# the 64x64 only for the partition RTL that synthesis parses
 
 # PARTITION VIEWS
-# rob_vault is read from the abstract of its placed database, not from the kit. Its Liberty is
-# the slow view, as for every other library of the flow.
-set abstract_dir build/tanager_rob/abstract
-set abstract_lib_name rob_vault_placed
+# rob_vault is read from the LEF and the Liberty of each corner in the folder that make names in
+# VAULT_VIEWS: the abstract of its unrouted database until its routed views exist.
+set vault_views [expr {[info exists ::env(VAULT_VIEWS)] ? $::env(VAULT_VIEWS) : "build/tanager_rob/abstract"}]
 proc macro_lef {name} {
-    if {$name eq "rob_vault"} { return $::abstract_dir/rob_vault.lef }
+    if {$name eq "rob_vault"} { return $::vault_views/rob_vault.lef }
     return $::platform/lef/$name.lef
 }
+
+# common.tcl reads the macros inside its loop over the corners, whose variable names the corner
+# being read. A session of one corner, and synthesis, take the slow view.
 proc macro_lib {name} {
-    if {$name eq "rob_vault"} { return $::abstract_dir/${::abstract_lib_name}_SS.lib }
-    return $::platform/lib/NLDM/$name.lib
+    if {$name ne "rob_vault"} { return $::platform/lib/NLDM/$name.lib }
+    set corner SS
+    if {[info exists ::corners] && [llength $::corners] > 1} {
+        if {![info exists ::corner] || $::corner ni $::corners} { error "no corner named for the rob_vault view" }
+        set corner $::corner
+    } elseif {[info exists ::corners]} {
+        set corner $::corners
+    }
+    return $::vault_views/rob_vault_$corner.lib
 }
 
 # FLOORPLAN
@@ -51,7 +60,7 @@ set upper_pitch 10.8                    ;# M7 straps
 set mesh_pitch 21.6                     ;# M8 and M9
 
 # SCAN
-set scan_chains {core_clk {48 79} fabric_clk {80 80}}
+set scan_chains {core_clk {48 87} fabric_clk {88 88}}
 set scan_max_flops 500
 set scan_band 4.32
 set scan_async_ports {core_rst_n fabric_rst_n}
@@ -59,3 +68,35 @@ set scan_async_ports {core_rst_n fabric_rst_n}
 # PLACEMENT AND REPAIR
 set place_density 0.55
 set setup_margin 0
+
+# BUMPS
+set bump_pitch 50.0                     ;# um, each rail
+set bump_pad 16.0
+set bump_points {-7.0 -3.5 0.0 3.5 7.0} ;# along the strap, from the pad's centre
+
+# CLOCK TREE
+set hold_margin 8                       ;# ps
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_wire_layer M5
+set clock_sink_cluster {16 20}          ;# registers a leaf buffer, diameter in um
+set clock_gate_cluster {20 40}          ;# the same for the clock gates
+set clock_gate_cell ICGx4_ASAP7_75t_R
+set clock_gate_span 20.0                ;# um, width plus height of one gate's registers
+set clock_gate_fanout 24                ;# registers on one gate
+set gate_balance_cell BUFx4_ASAP7_75t_L
+set gate_tolerance 5.0                  ;# ps, gated registers against ungated, at SS and FF
+set macro_clock_buffer BUFx4_ASAP7_75t_L
+set macro_clock_level 1                 ;# above the leaf buffers
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_repeat 80.0                   ;# um, longest trunk wire between buffers
+set trunk_delay_cell BUFx2_ASAP7_75t_L
+set trunk_tolerance 5.0                 ;# ps, partitions against the top, at SS and FF
+set clock_slew_limit 60                 ;# ps at registers, TT
+set port_skew_limit 30                  ;# ps from the mean, at every corner
+
+# ROUTING STAGES
+set clock_min_layer M4
+set route_adjustment 0.25               ;# M2 to M7, global route
+set route_threads 8                     ;# detailed route, when the machine has room
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

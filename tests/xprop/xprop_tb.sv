@@ -91,7 +91,7 @@ module xprop_tb;
 
   // IDLE INPUTS
   // ahb_hready is high throughout, as on a bus whose master is in reset too.
-  wire [80:0] scan_out;
+  wire [88:0] scan_out;
   wire [3:0]  vault_ready;
   wire [5:0]  vault_alloc_slot [0:3];
   wire [3:0]  vault_credit;
@@ -114,7 +114,7 @@ module xprop_tb;
       .fabric_rst_n        (fabric_rst_n),
       .test_mode           (1'b0),
       .scan_en             (1'b0),
-      .scan_in             (81'd0),
+      .scan_in             (89'd0),
       .scan_out            (scan_out),
       .vault0_ready        (vault_ready[0]),
       .vault0_alloc_valid  (1'b0),

@@ -1,0 +1,90 @@
+set corners {SS TT FF}
+source flow/common.tcl
+source flow/corners.tcl
+load_clocked $out/11_route.odb
+set block [ord::get_db_block]
+
+# PARASITICS
+# Extracted from the routed database with sign-off's rules.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/start.spef
+foreach corner $corners { read_spef -corner $corner $reports/start.spef }
+read_constraints
+foreach corner $corners { read_spef -corner $corner $reports/start.spef }
+report_corners _start
+
+# Each cell's master and place, and each net's pins, to find what the repairs touched.
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    return [list $cells $nets]
+}
+
+# REPAIR
+# The slew misses are on long nets that routing made longer than the global route had them.
+# Only new and resized cells may move, so the rest of the routing stands.
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+set slew_margin 10                      ;# percent under Liberty's limit
+repair_design -slew_margin $slew_margin
+repair_timing -hold -hold_margin $hold_margin
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Wires of every net whose pins changed or whose cells moved or changed size are routed anew.
+lassign [snapshot] cells_after nets_after
+set touched {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+        }
+    }
+}
+dict for {name pins} $nets_after {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
+}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "[dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# ROUTE
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+set fillers {}
+foreach vt $place_vts {
+    foreach cell $fill_cells { lappend fillers [regsub {_[A-Z]+$} $cell _$vt] }
+}
+filler_placement $fillers
+tee -variable log [list check_placement -verbose]
+if {[regexp {\[(WARNING|ERROR) DPL-} $log]} { fail "placement is not legal" }
+
+finish_stage $out/13_eco.odb
+set file [open $reports/route.txt w]
+puts $file "nets_rerouted [dict size $touched]"
+puts $file "router_violations $violations"
+puts $file "antenna_violations $antennas"
+close $file
+if {$violations || $antennas} { fail "$violations routing and $antennas antenna violations" }

@@ -1,0 +1,32 @@
+set corners {SS TT FF}
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/corners.tcl
+source flow/tanager_rob/clocks.tcl
+load_stage $out/9_cts.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
+
+# ROUTE
+# Signals stay on M2 to M7, so the M8 and M9 mesh carries power alone.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners _before_repair
+
+# REPAIR
+# With global-route parasitics, setup at SS and hold at FF, routed again incrementally.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+tee -variable log [list check_placement -verbose]
+if {[regexp {\[(WARNING|ERROR) DPL-} $log]} { fail "placement is not legal" }
+
+check_constrained
+finish_stage $out/10_grt.odb
+estimate_parasitics -global_routing
+report_corners
+set misses [report_top_clocks]
+if {[llength $misses]} { puts "WARNING: [join $misses {; }]" }

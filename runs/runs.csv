@@ -1,0 +1,21 @@
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,core_area_um2,cell_area_um2,note
+rob_vault-place-1,uncommitted,rob_vault,8_dpl,-60.1,-47183.1,-10.2,,,10000.7,3444.5,"worst setup slack at SS with ideal clocks; scan_en left free in the flow was timed as a functional input, and every path to a scan enable failed"
+rob_vault-place-2,uncommitted,rob_vault,8_dpl,130.6,0.0,-10.4,,,10004.5,3462.5,"scan_en setup cut in the flow only; worst path order_lists head_ready through the retire pick to slot_state retired_q"
+rob_vault-place-3,uncommitted,rob_vault,8_dpl,172.2,0.0,-10.5,,,9943.5,3425.7,"repair may resize scan flops and clock gates; worst path readout out_header to its port"
+rob_vault-route-3,uncommitted,rob_vault,global_route,139.0,0.0,,0,,9943.5,3425.7,"trial global route of place-3, 28.9% of the M2 to M6 resources used"
+rob_vault-place-4,uncommitted,rob_vault,8_dpl,135.0,0.0,-10.5,,,9943.5,3428.2,"header channel 6.0 to 7.5 um for its hold buffers; worst path completion_writer flit select to order_lists head_ready, 17 cells; hold misses are the vault inputs' -30 ps minimum, left for repair after the tree"
+rob_vault-route-4,uncommitted,rob_vault,global_route,100.6,0.0,,0,,9943.5,3428.2,"trial global route of place-4"
+tanager_rob-place-1,uncommitted,tanager_rob,8_dpl,73.9,0.0,19.8,,,70179.1,7525.0,"worst setup slack at SS with ideal clocks; partition views from its global placement before repair, so only a trial of the floorplan"
+tanager_rob-place-2,uncommitted,tanager_rob,8_dpl,12.5,0.0,16.0,,,70185.5,7257.0,"views from the partition's detailed placement; top-edge pins drifted, core_clk 9 um off the center; worst path response_merge grant to last_grant, 23 cells"
+tanager_rob-place-3,uncommitted,tanager_rob,8_dpl,45.4,0.0,15.7,,,69833.8,7516.6,"top-edge pins placed outwards from core_clk at the center; worst path response_merge lane 3 beat_first to last_grant, 20 cells"
+tanager_rob-route-3,uncommitted,tanager_rob,global_route,,,,1595,,69833.8,7516.6,"trial global route of place-3 at 0.3 adjustment: every overflow lies across staging column 0 (x 260 to 280 um), M6 813, M4 345, M2 320, M3 100; timing not read"
+tanager_rob-place-4,uncommitted,tanager_rob,8_dpl,64.0,0.0,18.0,,,71734.1,7264.3,"band 45.36 um (168 rows) in place of 42.12, for the wires that cross the staging macros on M6; worst path response_merge grant[3] to last_grant[1], 20 cells"
+tanager_rob-route-4,uncommitted,tanager_rob,global_route,-146.3,-775.9,19.0,0,,71734.1,7264.3,"trial global route of place-4 at 0.3 adjustment, no repair after it; only the write arbitration of response_merge (grant to grant and last_grant) misses, by up to 146 ps"
+tanager_rob-place-5,uncommitted,tanager_rob,8_dpl,23.2,0.0,18.9,,,71734.1,7264.5,"as place-4 on the partition's views of 07:19; worst path response_merge grant[3] to last_grant[1], 19 cells; same floorplan, so the 41 ps against place-4 is placement spread on this loop"
+tanager_rob-route-5,uncommitted,tanager_rob,global_route,-140.7,-820.5,20.0,0,,71734.1,7264.5,"trial global route of place-5 at 0.3 adjustment, no repair after it; 9 endpoints miss: grant[0:3] and last_grant[0:2] by 62 to 141 ps, write_data[183] and [181] by 43 and 18 ps"
+rob_vault-place-5,uncommitted,rob_vault,8_dpl,102.5,0.0,-10.4,,,9993.0,3442.3,"placement again on the changed partition RTL; worst setup slack at SS with ideal clocks"
+rob_vault-cts-1,uncommitted,rob_vault,9_cts,102.6,0.0,5.3,,,9943.5,3754.7,"first tree, on place-4: macros fed by BUFx4 at level 1 came 87 ps late, and the SDC's reading restored the platform's clock wire estimate; 2996 hold buffers, skew 122 ps at SS"
+rob_vault-cts-2,uncommitted,rob_vault,9_cts,78.8,0.0,-0.8,,,9993.0,3672.4,"M5 clock estimate after the SDC, macros fed by arrival with BUFx12; 1669 hold buffers; hold is the FF figure; skew 54 ps at SS, port skew 22.5 ps"
+rob_vault-grt-1,uncommitted,rob_vault,10_grt,71.1,0.0,-25.7,0,,9993.0,3699.8,"gate tree leaves of 20 gates over 40 um: clock slew 60.3 ps at TT, and legalizing the repairs moved registers whose clock wires then ran late; hold is the FF figure"
+rob_vault-grt-2,uncommitted,rob_vault,10_grt,52.2,0.0,8.2,0,,9993.0,3736.9,"gate clusters of 10 over 20 um, ICGx3 above 8 registers, two repair rounds; 32.5% of M2 to M6 used; hold is the FF figure"
+rob_vault-route-5,uncommitted,rob_vault,11_route,52.1,0.0,5.3,0,0,9993.0,3736.9,"routed clean in 4 passes, 13.5 min on 8 threads; extracted parasitics; hold is the FF figure"
