@@ -15,9 +15,6 @@ module reset_sync (
     else
       stages <= {stages[0], 1'b1};
 
-  // The pin also gates the output, so the reset is asserted from the moment the pin is low
-  // even when the flops missed the falling edge, as at power-on. Release still waits for
-  // the flops.
-  assign rst_n_out = test_mode ? rst_n_in : stages[1] & rst_n_in;
+  assign rst_n_out = test_mode ? rst_n_in : stages[1];
 
 endmodule

@@ -120,8 +120,8 @@ module tanager_rob_tb;
   // CLOCKS AND RESETS
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
-  logic core_rst_n = 1'b0;
-  logic fabric_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [88:0] scan_in = '0;
@@ -1151,6 +1151,8 @@ module tanager_rob_tb;
   // POWER-ON RESET
   task automatic power_on();
     all_quiet();
+    // The resets fall just after time 0, so that flops with an asynchronous clear see an edge
+    #(0.1);
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     #(30.0 + fabric_phase);
