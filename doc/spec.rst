@@ -136,13 +136,15 @@ with ORDER_DEPTH at its bound of 64 the partition has 17,596 logic cells (24,348
 flops, clock gates and ties). Halving ORDER_DEPTH to 32 would remove about half of the order
 lists' 7,300 cells and take the partition further from the estimate, so ORDER_DEPTH stays at 64.
 
-The top has 37,596 cells and 13,050 flops, nearly three times the estimate. Most of it is
-storage that the plan itself asks for: the four input FIFOs of ten 130-bit flits (5,200
-flops), the 32-entry header FIFO and the per-partition header FIFOs, and the four 32-entry tag
-queues that the per-partition tag credits need (1,872 flops). We correct the planned size of
-the top to 38,000 cells. It stays under the sign-off size check's ceiling of 1.5 times the
-locked 26,000, which is 39,000, with little room, so any later growth of the top's storage must
-be weighed against that ceiling.
+The top had 37,596 cells at first synthesis. The lanes that keep a vault at full rate beside
+other traffic (eight beats each) brought it to 45,261 cells, 42,455 without buffers and ties,
+and 16,348 flops, three and a half times the estimate. Most of it is storage that the plan
+asks for: the four lanes (13,152 flops in response_merge with the header FIFOs) and the four
+32-entry tag queues that the per-partition tag credits need (1,872 flops). We correct the
+planned size of the top to 45,000 cells. That is over the sign-off size check's ceiling of 1.5
+times the locked 26,000 (39,000), which stands as an open item. Keeping beats in the staging
+macros' spare entries, or fewer lane beats with the credit loop recounted, are the ways back
+under it.
 
 Both partition parameters are fixed in the partition's RTL, because the hardened block is
 instantiated without parameter overrides.

@@ -19,3 +19,4 @@ rob_vault-cts-2,uncommitted,rob_vault,9_cts,78.8,0.0,-0.8,,,9993.0,3672.4,"M5 cl
 rob_vault-grt-1,uncommitted,rob_vault,10_grt,71.1,0.0,-25.7,0,,9993.0,3699.8,"gate tree leaves of 20 gates over 40 um: clock slew 60.3 ps at TT, and legalizing the repairs moved registers whose clock wires then ran late; hold is the FF figure"
 rob_vault-grt-2,uncommitted,rob_vault,10_grt,52.2,0.0,8.2,0,,9993.0,3736.9,"gate clusters of 10 over 20 um, ICGx3 above 8 registers, two repair rounds; 32.5% of M2 to M6 used; hold is the FF figure"
 rob_vault-route-5,uncommitted,rob_vault,11_route,52.1,0.0,5.3,0,0,9993.0,3736.9,"routed clean in 4 passes, 13.5 min on 8 threads; extracted parasitics; hold is the FF figure"
+tanager_rob-place-6,adfb7d4,tanager_rob,8_dpl,11.6,0.0,15.6,,,71912.3,9335.7,"first placement of the lanes that take beats on consecutive cycles, 45,261 cells; the synchronizer gated by its pin first gave -255.2 ps from fabric_rst_n to ahb_hreadyout, gone once the gate was removed; worst path rsp_ready to the header FIFO count, 15 cells"

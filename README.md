@@ -10,26 +10,32 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 
 ## Targets and results
 
-Figures name the run that made them; runs/runs.csv has every judged run. The design is **not
-signed off**: no level has been routed and signed off yet.
+Figures name the run that made them; runs/runs.csv has every judged run, and bench figures
+come from `signoff run signoff/tanager_rob.toml --only lock,design,bench` at commit adfb7d4.
+The design is **not signed off**. The partition has been routed once, on RTL that has changed
+since; the top has not been routed on its current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Head latency, ordered head to port | at most 14 cycles | 11 | bench `+test=latency`, RESULT_COMMIT |
-| Vault throughput, two vaults at full rate | 108.8 Gb/s | 108.8 | bench `+test=workload`, RESULT_COMMIT |
-| Port throughput | 217.6 Gb/s | 217.6 | bench `+test=workload`, RESULT_COMMIT |
-| Setup at SS, rob_vault placed | WNS no worse than -59 ps at placement | worst slack +135 ps, TNS 0 | rob_vault-place-4 |
-| Setup at SS, tanager_rob placed | WNS no worse than -59 ps at placement | worst slack +23 ps, TNS 0 | tanager_rob-place-5 |
-| Partition starting utilization | 56% | 56.1% (59.4% placed) | rob_vault-place-4 |
-| Partition outline | twice as wide as tall | 141.10 x 70.47 um | rob_vault-place-4 |
-| Channels between partitions | at most 10 um | 4.48 um | tanager_rob-place-5 |
-| Partition size | about 20,000 cells | 17,596 logic cells, 24,348 in all | rob_vault first synthesis |
-| Top size | about 13,000 cells | 37,596 cells | tanager_rob first synthesis |
-| SLVT share | at most 25% of cells | 0% (rob_vault placed) | rob_vault-place-4 |
-| Scan chains | under 500 flops, one clock | 320 (rob_vault), at most 403 (top) | `make scan-sim-*` |
-| Static IR drop | 1.0% partition, 2.0% top | not measured yet | |
-| Flat setup and hold, SS and FF | clean | not measured on routed layouts | |
-| Sign-off | SIGNOFF PASS on both levels | not run yet | |
+| Head latency, ordered head to port | at most 14 cycles | 11 | bench `+test=latency` |
+| Vault throughput, two vaults at full rate | 108.8 Gb/s | 108.8 | bench `+test=workload` |
+| Port throughput | 217.6 Gb/s | 217.6 | bench `+test=workload` |
+| Vault at full rate beside light traffic | 108.8 Gb/s | **108.65** (open) | bench `+test=tagstall` |
+| Setup at SS, rob_vault placed | WNS no worse than -59 ps | worst slack +102.5 ps, TNS 0 | rob_vault-place-5 |
+| Setup at SS, tanager_rob placed | WNS no worse than -59 ps | worst slack +11.6 ps, TNS 0 | tanager_rob-place-6 |
+| rob_vault routed, SS and FF | clean | +52.1 ps setup at SS, +5.3 ps hold at FF, 0 DRC | rob_vault-route-5 |
+| Partition starting utilization | 56% | 56.1% (59.3% placed) | rob_vault-place-5 |
+| Partition outline | twice as wide as tall | 141.10 x 70.47 um core | rob_vault-place-5 |
+| Channels between partitions | at most 10 um | 4.48 um | tanager_rob-place-6 |
+| Partition size | about 20,000 cells | 17,602 logic cells, 24,345 in all | rob_vault-place-5 synthesis |
+| Top size | about 13,000 cells | **45,261** (42,455 without buffers) | tanager_rob-place-6 synthesis |
+| SLVT share | at most 25% of cells | 0% | rob_vault-place-5, tanager_rob-place-6 |
+| Scan chains | under 500 flops, one clock | 320 (rob_vault), at most 405 (top) | `make scan-sim-*`, tanager_rob-place-6 |
+| Static IR drop | 1.0% partition, 2.0% top | 1.033% partition (open), top not measured | sign-off of rob_vault-route-5 |
+| Flat setup and hold, SS and FF | clean | estimates on placed layouts only | `make flat-timing` |
+| Sign-off | SIGNOFF PASS on both levels | not reached | |
+
+Open items are listed in signoff/pending with their figures.
 
 ## Tools
 
