@@ -86,8 +86,9 @@ set_output_delay {*}$fabric_outside -max 1250 [get_ports {scan_out[88]}]
 set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[88]}]
 
 # RESETS
-# Both resets are asserted without a clock and released through reset_sync, so they are bounded like a crossing and their hold is cut.
-set_max_delay 1176 -ignore_clock_latency -from $reset_ports
+# Both resets are asserted without a clock and released through reset_sync, so they are bounded like a crossing into the registers and their hold is cut.
+# The bound ends at registers only. Assertion also reaches ahb_hreadyout and ahb_hresp through the synchronizer's clear arc, and a max delay there would count from the pin against their 1250 ps output delay. The master is reset by fabric_rst_n too, so it samples neither output during assertion.
+set_max_delay 1176 -ignore_clock_latency -from $reset_ports -to [all_registers]
 # Release comes at any time against the clock, and the second synchronizer stage takes the metastability, so removal from the pin is not checked.
 set_false_path -hold -from $reset_ports
 

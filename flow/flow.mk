@@ -149,13 +149,14 @@ check-faults-%: build/%/8_dpl.odb flow/check_faults.tcl
 			|| { tail -5 build/$*/bad/$$fault.log; echo "the $$fault run failed for another reason"; exit 1; }; \
 	done
 
-# The clock tree check, handed faults on the tree that it must refuse. Not part of CI.
-CLOCK_FAULTS = clock_slew port_skew
+# The checks of the stages after placement, handed faults on the clock tree stage's database
+# that they must refuse. Not part of CI.
+LATE_FAULTS = clock_slew port_skew electrical
 
-check-clock-faults-%: build/%/9_cts.odb flow/check_clock_faults.tcl flow/corners.tcl
+check-late-faults-%: build/%/9_cts.odb flow/check_late_faults.tcl flow/corners.tcl
 	@mkdir -p build/$*/bad
-	@for fault in $(CLOCK_FAULTS); do \
-		if LEVEL=$* STAGE=faults_clock FAULT=$$fault $(OPENROAD) flow/check_clock_faults.tcl \
+	@for fault in $(LATE_FAULTS); do \
+		if LEVEL=$* STAGE=faults_late FAULT=$$fault $(OPENROAD) flow/check_late_faults.tcl \
 			> build/$*/bad/$$fault.log 2>&1; then \
 			tail -5 build/$*/bad/$$fault.log; echo "the $$fault fault was not refused"; exit 1; \
 		fi; \

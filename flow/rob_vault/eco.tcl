@@ -5,13 +5,11 @@ load_clocked $out/11_route.odb
 set block [ord::get_db_block]
 
 # PARASITICS
-# Extracted from the routed database with sign-off's rules.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/start.spef
-foreach corner $corners { read_spef -corner $corner $reports/start.spef }
+# The routed stage's extraction, read rather than made again: extraction in this session would
+# drop the router's patches, and the router then finds 2,540 broken nets.
+foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 read_constraints
-foreach corner $corners { read_spef -corner $corner $reports/start.spef }
+foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 report_corners _start
 
 # Each cell's master and place, and each net's pins, to find what the repairs touched.

@@ -17,10 +17,26 @@ proc pins_by_clock {pins} {
     return $found
 }
 
+# Registers that start or end a path at a port, as corners.tcl finds them. The search also returns
+# the top instance itself, whose pins stop OpenSTA when read, so it is left out with the macros.
+proc top_port_register_pins {} {
+    set held [get_ports {core_clk fabric_clk scan_en test_mode}]
+    set inputs [lmap port [all_inputs] { if {$port in $held} continue; set port }]
+    set cells [concat [get_fanout -from $inputs -endpoints_only -flat -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat -only_cells]]
+    set pins {}
+    foreach cell [lsort -unique $cells] {
+        if {[get_full_name $cell] eq "" || [get_property $cell ref_name] in $::macro_masters} continue
+        set clock [get_pins -quiet -of_objects $cell -filter "is_clock"]
+        if {[llength $clock]} { lappend pins $clock }
+    }
+    return $pins
+}
+
 # Writes clock.txt and returns the misses against the sign-off limits.
 proc report_top_clocks {} {
     set registers [pins_by_clock [register_clock_pins]]
-    set ports [pins_by_clock [lmap pin [port_register_pins] { get_pins $pin }]]
+    set ports [pins_by_clock [top_port_register_pins]]
     set misses {}
     set file [open $::reports/clock.txt w]
     puts $file [format "%-10s %-6s %9s %9s %9s %8s %14s" clock corner mean_ps min_ps max_ps skew_ps port_skew_ps]

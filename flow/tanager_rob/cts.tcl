@@ -51,6 +51,8 @@ proc sinks_of {net} {
     lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }
 }
 
+proc tree_buffer {inst} { return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}] }
+
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
     $net setSigType CLOCK
@@ -196,12 +198,45 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -macro_clustering_size $gate_size -macro_clustering_max_diameter $gate_diameter \
     -repair_clock_nets
 
+# LEAF SPLITS
+# The ungated registers are few and spread over the band, and the tree builder gathers some of
+# them into leaves over 100 um across. Such a leaf buffer gets a copy of itself, on the same
+# input, for each group of its registers within the span, so no level is added.
+set split_span [expr {round($clock_leaf_span * $dbu)}]
+set splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
+    set sinks [sinks_of $net]
+    if {![llength $sinks] || [lsearch -exact [lmap iterm $sinks { tree_buffer [$iterm getInst] }] 1] >= 0} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $split_span} continue
+    set leaf [$output getInst]
+    set input [[$leaf findITerm A] getNet]
+    set groups [split_group $sinks $split_span [lindex $clock_sink_cluster 0]]
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_split[incr index]"]
+        set copy_net [new_net "[$net getName]_split$index"]
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation {*}[centre $group]
+        $copy setPlacementStatus PLACED
+        incr splits
+    }
+    $leaf setLocation {*}[centre [lindex $groups 0]]
+}
+puts "$splits leaf buffers split off"
+
 # MACRO CLOCKS
 # Each staging macro gets a buffer of its own, fed from the tree a set number of levels above
 # the leaf buffers, at the feed nearest its clock pins. The macros are then clocked a little
 # ahead of the registers, which covers their 50 ps hold on inputs.
-proc tree_buffer {inst} { return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}] }
-
 set parent {}
 set leaves {}
 set nets [list $register_net]

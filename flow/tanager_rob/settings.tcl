@@ -80,6 +80,7 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_sink_cluster {16 20}          ;# registers a leaf buffer, diameter in um
+set clock_leaf_span 40.0                ;# um, width plus height of one leaf buffer's registers
 set clock_gate_cluster {20 40}          ;# the same for the clock gates
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set clock_gate_span 20.0                ;# um, width plus height of one gate's registers

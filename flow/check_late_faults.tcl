@@ -2,8 +2,8 @@ set corners {SS TT FF}
 source flow/common.tcl
 source flow/corners.tcl
 
-# Each fault is set on the clock tree stage's database and handed to the tree check, so this
-# session ends in an error when the check works.
+# Each fault is set on the clock tree stage's database and handed to the checks of the later
+# stages, so this session ends in an error when a check works.
 set fault $::env(FAULT)
 load_clocked $out/9_cts.odb
 set block [ord::get_db_block]
@@ -36,11 +36,17 @@ switch $fault {
         $iterm disconnect
         $iterm connect $net
     }
+    electrical {
+        # A slew limit that every net breaks.
+        set_max_transition 10 [current_design]
+    }
     default {
         fail "unknown fault $fault"
     }
 }
 estimate_parasitics -placement
+report_corners
+check_electrical
 set misses [report_clock_tree]
 if {[llength $misses]} { fail [join $misses "; "] }
-puts "the $fault fault passed the tree check"
+puts "the $fault fault passed the checks"
