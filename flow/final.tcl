@@ -12,6 +12,7 @@ write_def $out/final.def
 # The macros have no layout in the kit and stay black boxes of their LEF's size.
 set lefs [concat [list $tech_lef] [lmap vt $place_vts { cell_lef $vt }] [lmap macro $macro_masters { macro_lef $macro }]]
 set gds_files [lmap vt $place_vts { string cat $platform/gds/asap7sc7p5t_28_ $vt _220121a.gds }]
+file delete $out/final.gds
 exec klayout -zz -r flow/stream.py -rd tech=$platform/KLayout/asap7.lyt -rd lefs=[join [lmap lef $lefs { file normalize $lef }]] \
     -rd def_file=$out/final.def -rd gds_files=[join $gds_files] -rd top=$top \
     -rd black_boxes=[join $macro_masters] -rd out=$out/final.gds >@ stdout 2>@ stderr

@@ -1,6 +1,9 @@
-import sys
-
 import pya
+
+
+# KLayout ends with status 0 and prints nothing on sys.exit, so a refusal raises instead.
+def fail(message):
+    raise RuntimeError(message)
 
 
 # tech, lefs, def_file, gds_files, top, black_boxes and out come from klayout's -rd options.
@@ -16,7 +19,7 @@ def main():
     layout.read(def_file, options)
     top_cell = layout.cell(top)
     if top_cell is None:
-        sys.exit(f"{def_file} has no cell {top}")
+        fail(f"{def_file} has no cell {top}")
 
     # The LEF abstracts give way to the cells' layouts. Vias that the DEF defines stay.
     for cell in layout.each_cell():
@@ -32,10 +35,10 @@ def main():
     allowed = set(black_boxes.split())
     empty = [cell.name for cell in streamed.each_cell() if cell.is_empty() and cell.name not in allowed]
     if empty:
-        sys.exit(f"cells without layout: {' '.join(sorted(empty)[:10])}")
+        fail(f"cells without layout: {' '.join(sorted(empty)[:10])}")
     orphans = [cell.name for cell in streamed.each_cell() if cell.name != top and cell.parent_cells() == 0]
     if orphans:
-        sys.exit(f"cells outside {top}: {' '.join(sorted(orphans)[:10])}")
+        fail(f"cells outside {top}: {' '.join(sorted(orphans)[:10])}")
 
     streamed.write(out)
     print(f"wrote {out}, black boxes: {' '.join(sorted(allowed)) or 'none'}")

@@ -18,5 +18,11 @@ rob_vault-cts-1,uncommitted,rob_vault,9_cts,102.6,0.0,5.3,,,9943.5,3754.7,"first
 rob_vault-cts-2,uncommitted,rob_vault,9_cts,78.8,0.0,-0.8,,,9993.0,3672.4,"M5 clock estimate after the SDC, macros fed by arrival with BUFx12; 1669 hold buffers; hold is the FF figure; skew 54 ps at SS, port skew 22.5 ps"
 rob_vault-grt-1,uncommitted,rob_vault,10_grt,71.1,0.0,-25.7,0,,9993.0,3699.8,"gate tree leaves of 20 gates over 40 um: clock slew 60.3 ps at TT, and legalizing the repairs moved registers whose clock wires then ran late; hold is the FF figure"
 rob_vault-grt-2,uncommitted,rob_vault,10_grt,52.2,0.0,8.2,0,,9993.0,3736.9,"gate clusters of 10 over 20 um, ICGx3 above 8 registers, two repair rounds; 32.5% of M2 to M6 used; hold is the FF figure"
-rob_vault-route-5,uncommitted,rob_vault,11_route,52.1,0.0,5.3,0,0,9993.0,3736.9,"routed clean in 4 passes, 13.5 min on 8 threads; extracted parasitics; hold is the FF figure"
+rob_vault-route-5,uncommitted,rob_vault,11_route,52.1,0.0,5.3,0,0,9993.0,3736.9,"routed clean in 13.5 min on 8 threads, extracted; hold is the FF figure; sign-off failed electrical (6 pins at 331.7 ps slew, 320 allowed) and ir (1.033% at the bank 1 lane 0 macro clock buffer, 4.7 um from its strap)"
 tanager_rob-place-6,adfb7d4,tanager_rob,8_dpl,11.6,0.0,15.6,,,71912.3,9335.7,"first placement of the lanes that take beats on consecutive cycles, 45,261 cells; the synchronizer gated by its pin first gave -255.2 ps from fabric_rst_n to ahb_hreadyout, gone once the gate was removed; worst path rsp_ready to the header FIFO count, 15 cells"
+rob_vault-grt-3,uncommitted,rob_vault,10_grt,,,,0,,9993.0,,"macro clock buffers on their channel strap, 10% slew margin in repair; the flow's tree check refused 32.9 ps of port skew at SS on readout/out_last: the ungated registers ran 29 ps after the gated ones"
+rob_vault-grt-4,uncommitted,rob_vault,10_grt,70.9,0.0,8.0,0,,9993.0,3717.6,"tree delay buffer sized to balance gated and ungated registers; the tree check refused 64.7 ps of clock slew at TT behind a gate 27 um from its registers; hold is the FF figure"
+rob_vault-cts-3,uncommitted,rob_vault,9_cts,66.3,0.0,0.7,,,9993.0,3663.4,"every gate moved to the middle of its registers; 1543 hold buffers; skew 75 ps, port skew 15.3 ps at SS; hold is the FF figure"
+rob_vault-grt-5,uncommitted,rob_vault,10_grt,71.4,0.0,8.1,0,,9993.0,3716.2,"522 more hold buffers in two rounds; port skew 22.9 ps at FF, clock slew 43.4 ps at TT; hold is the FF figure"
+rob_vault-route-6,uncommitted,rob_vault,11_route,69.1,0.0,0.3,0,0,9993.0,3716.2,"routed clean in 15.6 min on 8 threads, extracted; hold is the FF figure"
+rob_vault-final-1,uncommitted,rob_vault,12_final,69.6,0.0,7.5,0,0,9993.0,3718.7,"after the ECO (2 slew and 31 hold buffers, 66 nets rerouted); sign-off: slack, clocks, electrical, ir (0.83%), drc, lvs and routing pass; only the bench's tagstall run fails; hold is the FF figure"
