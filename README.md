@@ -12,8 +12,8 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 
 Figures name the run that made them; runs/runs.csv has every judged run, and bench figures
 come from `signoff run signoff/tanager_rob.toml --only lock,design,bench` at commit adfb7d4.
-The design is **not signed off**. The partition has been routed once, on RTL that has changed
-since; the top has not been routed on its current RTL.
+The design is **not signed off**. The partition is routed on the committed RTL and passes every
+sign-off check but the bench's tagstall run; the top has not been routed on its current RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ since; the top has not been routed on its current RTL.
 | Vault at full rate beside light traffic | 108.8 Gb/s | **108.65** (open) | bench `+test=tagstall` |
 | Setup at SS, rob_vault placed | WNS no worse than -59 ps | worst slack +102.5 ps, TNS 0 | rob_vault-place-5 |
 | Setup at SS, tanager_rob placed | WNS no worse than -59 ps | worst slack +11.6 ps, TNS 0 | tanager_rob-place-6 |
-| rob_vault routed, SS and FF | clean | +52.1 ps setup at SS, +5.3 ps hold at FF, 0 DRC | rob_vault-route-5 |
+| rob_vault routed, SS and FF | clean | +69.6 ps setup at SS, +7.5 ps hold at FF, 0 DRC | rob_vault-final-1 |
 | Partition starting utilization | 56% | 56.1% (59.3% placed) | rob_vault-place-5 |
 | Partition outline | twice as wide as tall | 141.10 x 70.47 um core | rob_vault-place-5 |
 | Channels between partitions | at most 10 um | 4.48 um | tanager_rob-place-6 |
@@ -31,7 +31,7 @@ since; the top has not been routed on its current RTL.
 | Top size | about 13,000 cells | **45,261** (42,455 without buffers) | tanager_rob-place-6 synthesis |
 | SLVT share | at most 25% of cells | 0% | rob_vault-place-5, tanager_rob-place-6 |
 | Scan chains | under 500 flops, one clock | 320 (rob_vault), at most 405 (top) | `make scan-sim-*`, tanager_rob-place-6 |
-| Static IR drop | 1.0% partition, 2.0% top | 1.033% partition (open), top not measured | sign-off of rob_vault-route-5 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.83% partition, top not measured | sign-off of rob_vault-final-1 |
 | Flat setup and hold, SS and FF | clean | estimates on placed layouts only | `make flat-timing` |
 | Sign-off | SIGNOFF PASS on both levels | not reached | |
 
