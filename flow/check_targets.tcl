@@ -20,6 +20,7 @@ set all_targets {
         chain_limit 500
         min_layer M2
         max_layer M6
+        slvt_pct 25
     }
 }
 if {![dict exists $all_targets $level]} {
@@ -254,6 +255,57 @@ foreach net [$block getNets] {
 }
 judge routing/supply [expr {[llength $above] == 0}] \
     "[llength [lsort -unique $above]] layers above [target max_layer] in the grid"
+
+# ROUTED SIGNALS
+# On a routed database, no signal or clock wire may reach above the top routing layer. The
+# fault case adds one net with a wire on the layer above, which the check must refuse.
+if {[info exists ::env(ROUTED)]} {
+    set block [open_block $::env(ROUTED)]
+    set tech [[$block getDb] getTech]
+    if {[info exists ::env(ROUTING_FAULT)]} {
+        set layer [$tech findRoutingLayer [expr {$top_level + 1}]]
+        set net [odb::dbNet_create $block routing_fault]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin [odb::dbWire_create $net]
+        $encoder newPath $layer ROUTED
+        set box [$block getCoreArea]
+        $encoder addPoint [$box xMin] [$box yMin]
+        $encoder addPoint [expr {[$box xMin] + 2000}] [$box yMin]
+        $encoder end
+    }
+    set routed 0
+    set above 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr routed
+        $decoder begin $wire
+        # Opcode 12 ends the wire. Paths, junctions and vias each name a layer.
+        while {[$decoder next] != 12} {
+            set layer [$decoder getLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+                incr above
+                break
+            }
+        }
+    }
+    judge routing/signal [expr {$routed > 0 && $above == 0}] \
+        "$above of $routed routed nets above [target max_layer]"
+
+    # SLVT share of the logic cells
+    set counts {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isBlock]} continue
+        dict incr counts [lindex [split [$master getName] _] end]
+    }
+    set cells [tcl::mathop::+ {*}[dict values $counts]]
+    set slvt [expr {[dict exists $counts SL] ? 100.0 * [dict get $counts SL] / $cells : 0.0}]
+    judge cells/slvt [expr {$slvt <= [target slvt_pct]}] \
+        [format "%.1f%% SLVT of %d cells, at most %.0f%%" $slvt $cells [target slvt_pct]]
+}
 
 if {$misses} {
     puts "$misses targets missed"

@@ -138,6 +138,25 @@ check-targets-bad-%: build/%/8_dpl.odb flow/check_targets.tcl flow/netlist.tcl
 # Each of the flow's own checks, handed a fault that it must refuse.
 FLOW_FAULTS = sdc_name unconstrained macro_overlap macro_outside supply_pin supply_grid
 
+# The targets again on the routed database, with the routed signal layers, and once with a
+# wire added above the top routing layer, which the check must refuse.
+check-routing-%: build/%/final.odb flow/check_targets.tcl flow/netlist.tcl
+	LEVEL=$* PLACED=build/$*/8_dpl.odb ROUTED=$< $(OPENROAD) flow/check_targets.tcl \
+		> build/$*/reports/targets_routed.txt 2>&1 || { cat build/$*/reports/targets_routed.txt; exit 1; }
+	@grep -E '^(PASS|FAIL)|targets' build/$*/reports/targets_routed.txt
+
+check-routing-bad-%: build/%/final.odb flow/check_targets.tcl flow/netlist.tcl
+	@mkdir -p build/$*/bad
+	@if LEVEL=$* PLACED=build/$*/8_dpl.odb ROUTED=$< ROUTING_FAULT=1 $(OPENROAD) flow/check_targets.tcl \
+		> build/$*/bad/routing.txt 2>&1; then \
+		echo "the targets check passed a wire above the top routing layer"; exit 1; \
+	elif grep -q '^FAIL routing/signal' build/$*/bad/routing.txt; then \
+		echo "the targets check refused the wire above the top routing layer, as it must:"; \
+		grep '^FAIL' build/$*/bad/routing.txt; \
+	else \
+		cat build/$*/bad/routing.txt; echo "the targets check failed for another reason"; exit 1; \
+	fi
+
 check-faults-%: build/%/8_dpl.odb flow/check_faults.tcl
 	@mkdir -p build/$*/bad
 	@for fault in $(FLOW_FAULTS); do \
