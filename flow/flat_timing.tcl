@@ -1,10 +1,22 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set dir $::env(FLAT_DIR)
-set out $dir/${corner}_$mode
+set out $::env(FLAT_OUT)
 file mkdir $out
 set platform $::env(FLOW_HOME)/platforms/asap7
 set copies {u_vault0 u_vault1 u_vault2 u_vault3}
+
+proc fail {message} {
+    puts "FAIL: $message"
+    exit 1
+}
+
+# INPUTS
+set inputs {}
+foreach name {FLAT_TOP_NETLIST FLAT_VAULT_NETLIST FLAT_TOP_SPEF FLAT_VAULT_SPEF FLAT_SDC} {
+    set file [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+    if {$file eq "" || ![file exists $file]} { fail "$name '$file' does not exist" }
+    dict set inputs $name $file
+}
 
 # LIBRARIES
 # One corner a session: with several loaded, latencies mix corners. The kit holds a second,
@@ -23,48 +35,56 @@ foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
 
 # NETLISTS
 # The partition's netlist stands for all four copies. A cell that links to nothing stops the run.
-read_verilog $dir/rob_vault.v
-read_verilog $dir/tanager_rob.v
+read_verilog [dict get $inputs FLAT_VAULT_NETLIST]
+read_verilog [dict get $inputs FLAT_TOP_NETLIST]
 sta::redirect_string_begin
 link_design tanager_rob
 set log [sta::redirect_string_end]
 puts -nonewline $log
-if {[regexp {(?i)warning|error} $log]} {
-    puts "FAIL: the flat netlist did not link cleanly"
-    exit 1
+if {[regexp {(?i)warning|error} $log]} { fail "the flat netlist did not link cleanly" }
+foreach copy $copies {
+    if {[get_cells -quiet $copy] eq ""} { fail "no partition $copy in the top's netlist" }
 }
 
 # PARASITICS
-set top_spef $::env(FLAT_TOP_SPEF)
-set vault_spef $::env(FLAT_VAULT_SPEF)
-if {[file exists $top_spef] && [file exists $vault_spef]} {
-    read_spef $top_spef
-    foreach copy $copies { read_spef -path $copy $vault_spef }
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    regexp {Found (\d+) unannotated} $annotation -> missing
-    set basis "parasitics from sign-off, $missing drivers unannotated"
-} elseif {[file exists $top_spef] || [file exists $vault_spef]} {
-    puts "FAIL: only one of $top_spef and $vault_spef exists"
-    exit 1
-} else {
-    set basis "estimate, no parasitics"
+# Each level has one extraction, which every corner reads.
+read_spef [dict get $inputs FLAT_TOP_SPEF]
+foreach copy $copies { read_spef -path $copy [dict get $inputs FLAT_VAULT_SPEF] }
+
+# Drivers without a load, such as unused inputs and the tree's dummy loads, are in no SPEF.
+proc loaded {name} {
+    set driver [get_pins -quiet $name]
+    set net [expr {$driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+    if {$net in {"" NULL}} { return 0 }
+    return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> names partial]} {
+    fail "no annotation report: $annotation"
+}
+set missing [lmap name [split [string trim $names] \n] {
+    if {![loaded [string trim $name]]} continue
+    string trim $name
+}]
+if {[llength $missing] || $partial} {
+    fail "[llength $missing] loaded drivers have no parasitics and $partial have some, first [lrange $missing 0 9]"
 }
 
 # CONSTRAINTS
-if {$::env(FLAT_CLOCK_TREE)} {
-    set ::clock_tree_built 1
-}
-set sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "constraints/tanager_rob.$mode.sdc"}]
+# The SDC is read once the parasitics are in, so that its port delays count from the registers'
+# mean arrival on the routed clock tree, and each SPEF again after it for the SDC's loads.
+set ::clock_tree_built [expr {$::env(FLAT_CLOCK_TREE) ? 1 : 0}]
+set sdc [dict get $inputs FLAT_SDC]
 sta::redirect_string_begin
 read_sdc $sdc
 set log [sta::redirect_string_end]
 puts -nonewline $log
-if {[regexp {(?i)warning} $log]} {
-    puts "FAIL: $sdc: $log"
-    exit 1
-}
+if {[regexp {(?i)warning|error} $log]} { fail "$sdc: $log" }
+read_spef [dict get $inputs FLAT_TOP_SPEF]
+foreach copy $copies { read_spef -path $copy [dict get $inputs FLAT_VAULT_SPEF] }
+
 # The top's SDC derates only its own staging macros. The header table inside each partition has
 # a typical view only as well, so it takes the partition's derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
@@ -72,63 +92,93 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # WHOLE DESIGN
 proc ps {seconds} {
-    if {$seconds eq ""} { return "-" }
-    return [format %.1f [sta::time_sta_ui $seconds]]
+    if {$seconds eq "" || abs($seconds) > 1e-3} { return "-" }
+    return [format %.1f [expr {$seconds * 1e12}]]
 }
 set setup_wns [ps [sta::worst_slack_cmd max]]
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
 set hold_wns [ps [sta::worst_slack_cmd min]]
 set hold_tns [ps [sta::total_negative_slack_cmd min]]
-set summary [format "%-3s %-10s setup WNS %8s ps TNS %10s ps, hold WNS %8s ps TNS %10s ps (%s)" \
-    $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $basis]
-puts $summary
+set verdict PASS
+foreach slack [list $setup_wns $hold_wns] {
+    if {$slack ne "-" && $slack < 0} { set verdict FAIL }
+}
+set file [open $out/summary.txt w]
+puts $file [format "%-3s %-10s %9s %10s %9s %10s  %-4s  %s" $corner $mode $setup_wns $setup_tns \
+    $hold_wns $hold_tns $verdict $::env(FLAT_BASIS)]
+close $file
+puts "$corner $mode: setup WNS $setup_wns ps TNS $setup_tns ps, hold WNS $hold_wns ps TNS $hold_tns ps"
+
+sta::redirect_file_begin $out/worst.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+sta::redirect_file_end
 
 # PORT GROUPS
+# The partition's pins, grouped as its port budgets are.
 set groups {
-    allocation     {vault_ready vault_alloc_valid vault_alloc_header[*] vault_alloc_slot[*]}
-    completion     {vault_cpl_valid vault_cpl_slot[*] vault_cpl_flit[*] vault_cpl_data[*]}
-    credit         {vault_credit vault_credit_link[*]}
-    out_stream     {out_valid out_first out_last out_header[*] out_data[*] out_credit}
+    vault_inputs   {vault_alloc_valid vault_alloc_header[*] vault_cpl_valid vault_cpl_slot[*]
+                    vault_cpl_flit[*] vault_cpl_data[*]}
+    vault_outputs  {vault_ready vault_alloc_slot[*] vault_credit vault_credit_link[*]}
+    out_bus        {out_valid out_first out_last out_header[*] out_data[*] out_credit}
     tag_credit     {tag_credit[*]}
-    config_status  {cfg_valid cfg_ordered[*] stat_retire stat_drop stat_error}
+    config         {cfg_valid cfg_ordered[*] stat_retire stat_drop stat_error}
     reset          {core_rst_n}
     scan           {scan_en test_mode scan_in[*] scan_out[*]}
 }
 
-# The worst slack of the paths through a set of pins, or "-" where none is constrained.
+# The worst path through a set of pins, or "" where none is constrained.
 proc worst_through {pins side} {
     set worst ""
-    foreach end [find_timing_paths -through $pins -path_delay $side -group_path_count 1 \
-                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        set slack [$end slack]
-        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    foreach path [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+        if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
     }
     return $worst
 }
 
-set table [open $out/groups.txt w]
+set copy_table [open $out/copies.txt w]
+set group_table [open $out/groups.txt w]
 set paths $out/paths.rpt
 file delete $paths
 foreach {group names} $groups {
+    set all_pins {}
     foreach copy $copies {
         set pins {}
-        foreach name $names { lappend pins {*}[get_pins $copy/$name] }
-        if {![llength $pins]} {
-            puts "FAIL: no pins $copy/$names"
-            exit 1
+        foreach name $names { lappend pins {*}[get_pins -quiet $copy/$name] }
+        if {![llength $pins]} { fail "no pins $copy/$names" }
+        lappend all_pins {*}$pins
+        set slacks {}
+        foreach side {max min} {
+            set path [worst_through $pins $side]
+            lappend slacks [expr {$path eq "" ? "-" : [ps [$path slack]]}]
         }
-        set setup [ps [worst_through $pins max]]
-        set hold [ps [worst_through $pins min]]
-        puts $table [format "%-3s %-10s %-14s %-9s %9s %9s" $corner $mode $group $copy $setup $hold]
-        sta::redirect_file_append_begin $paths
-        puts "==== $group $copy"
-        report_checks -through $pins -path_delay min_max -format full_clock_expanded \
-            -fields {slew cap fanout} -digits 1
-        sta::redirect_file_end
+        puts $copy_table [format "%-3s %-10s %-14s %-9s %9s %9s" $corner $mode $group $copy {*}$slacks]
     }
-}
-close $table
 
-set file [open $out/summary.txt w]
-puts $file $summary
-close $file
+    # Worst of the four copies, with the copy it lies in
+    set row {}
+    foreach side {max min} {
+        set path [worst_through $all_pins $side]
+        if {$path eq ""} {
+            lappend row - -
+            continue
+        }
+        set where -
+        foreach pin [[$path path] pins] {
+            if {[regexp {^(u_vault\d)/} [get_full_name $pin] -> copy]} {
+                set where $copy
+                break
+            }
+        }
+        lappend row [ps [$path slack]] $where
+    }
+    puts $group_table [format "%-3s %-10s %-14s %9s %-9s %9s %-9s" $corner $mode $group {*}$row]
+
+    sta::redirect_file_append_begin $paths
+    puts "==== $group"
+    report_checks -through $all_pins -path_delay min_max -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1
+    sta::redirect_file_end
+}
+close $copy_table
+close $group_table

@@ -23,6 +23,19 @@ foreach lib [[ord::get_db] getLibs] {
     }
 }
 write_verilog -remove_cells $physical $out/$level.v
+
+# ESTIMATED PARASITICS
+# Flat timing ahead of extraction takes the level's global route, or its placement before that,
+# with the clock nets on the tree's layer. The Liberty is read only for its units.
+if {[info exists ::env(ESTIMATE_SPEF)]} {
+    set platform $::env(FLOW_HOME)/platforms/asap7
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_2*.lib*]] 0]
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set source [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
+    estimate_parasitics $source -spef_file $::env(ESTIMATE_SPEF)
+    puts "estimated parasitics of $level from [string range $source 1 end]"
+}
 if {[info exists ::env(NETLIST_ONLY)]} { exit 0 }
 
 # NETLIST QUERIES

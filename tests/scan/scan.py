@@ -143,6 +143,17 @@ def moves(record, chain):
     return bits not in (0, full)
 
 
+def read_plan(entries):
+    """Clock of each chain and whether it is a partition's, from FIRST-LAST:CLOCK[:partition]."""
+    plan = {}
+    for entry in entries:
+        span, clock, *kind = entry.split(":")
+        first, _, last = span.partition("-")
+        for index in range(int(first), int(last or first) + 1):
+            plan[index] = (clock, kind == ["partition"])
+    return plan
+
+
 def judge(args):
     chains, totals, unchained, others, block_clocks = read_chains(args.chains)
     partition = read_chains(args.partition) if args.partition else None
@@ -150,6 +161,26 @@ def judge(args):
     plan = expected(chains, partition, block_clocks)
     lines = []
     failures = 0
+
+    # PORT PLAN
+    # The chain count, each chain's clock and which chains pass through a partition are fixed by
+    # the interface, so a netlist that traces cleanly but is numbered otherwise still fails. A miss
+    # joins the chain's notes, which fail it below.
+    if args.plan:
+        wanted = read_plan(args.plan)
+        if sorted(wanted) != sorted(chains):
+            lines.append(f"FAIL {len(chains)} chains traced, the interface has {len(wanted)}")
+            failures += 1
+        for index in sorted(set(wanted) & set(chains)):
+            clock, through_partition = wanted[index]
+            length, parity, clocks, notes = plan[index]
+            segments = len(chains[index]["segments"])
+            if clocks != {clock}:
+                notes.append(f"clocked by {','.join(sorted(clocks)) or 'nothing'}, not {clock}")
+            if through_partition and (segments != 1 or chains[index]["flops"]):
+                notes.append("not a partition chain alone")
+            if not through_partition and segments:
+                notes.append("passes through a partition")
 
     # EACH CHAIN
     lines.append(f"{'chain':>5}  {'clock':<10} {'length':>6} {'expected':>8}  {'output':<9} verdict")
@@ -273,6 +304,7 @@ def main():
     command.add_argument("--partition")
     command.add_argument("--log", required=True)
     command.add_argument("--report")
+    command.add_argument("--plan", nargs="+")
     command.add_argument("--limit", type=int, default=500)
     command.add_argument("--overlap", type=int, default=64)
 

@@ -1,0 +1,131 @@
+RELEASE_DIR = build/release
+RELEASE_LEVELS = rob_vault tanager_rob
+RELEASE_CORNERS = SS TT FF
+RELEASE_MODES = func scan_shift
+ROUTED_VAULT_VIEWS = build/rob_vault/views
+
+.PHONY: handoff signoff
+
+# HAND-OFF
+# Layout, abstract, Liberty for each corner, netlist, parasitics and constraints of each level,
+# copied from its final build into build/release/handoff with a manifest. Nothing here starts a
+# flow stage, so a level that is not built fails the target.
+HANDOFF_DIR = $(RELEASE_DIR)/handoff
+TOP_VIEWS = $(RELEASE_DIR)/tanager_rob_views
+final_inputs = build/$1/final.odb build/$1/final.gds build/$1/final.spef
+vault_view_files = $(ROUTED_VAULT_VIEWS)/rob_vault.lef $(foreach corner,$(RELEASE_CORNERS),$(ROUTED_VAULT_VIEWS)/rob_vault_$(corner).lib)
+
+# The top's abstract and Liberty come from flow/views.tcl, one session a view, as the partition's
+# do. That script writes under build/LEVEL, so it runs in a scratch tree whose build folder links
+# to the top's final database and SPEF, and the top's own build folder is left as it is.
+TOP_VIEW_INPUTS = flow/kit.tcl flow/common.tcl flow/corners.tcl flow/views.tcl flow/tanager_rob/settings.tcl \
+	constraints/tanager_rob.func.sdc
+
+$(TOP_VIEWS)/views.stamp: $(TOP_VIEW_INPUTS) FORCE
+	@for file in $(call final_inputs,tanager_rob) $(vault_view_files); do \
+		test -f $$file || { echo "FAIL: $$file does not exist"; exit 1; }; \
+	done
+	@if $(STAMP) current $@ $(TOP_VIEW_INPUTS) $(call final_inputs,tanager_rob) $(vault_view_files); then \
+		echo "tanager_rob views are current"; \
+	else \
+		rm -rf $(TOP_VIEWS) && mkdir -p $(TOP_VIEWS)/build/tanager_rob && \
+		ln -s $(CURDIR)/flow $(CURDIR)/constraints $(TOP_VIEWS)/ && \
+		ln -s $(CURDIR)/build/tanager_rob/final.odb $(CURDIR)/build/tanager_rob/final.spef $(TOP_VIEWS)/build/tanager_rob/ && \
+		for view in lef $(RELEASE_CORNERS); do \
+			echo "tanager_rob view $$view"; \
+			(cd $(TOP_VIEWS) && LEVEL=tanager_rob STAGE=views_$$view VIEW=$$view VAULT_VIEWS=$(CURDIR)/$(ROUTED_VAULT_VIEWS) \
+				$(OPENROAD) flow/views.tcl > views_$$view.log 2>&1) \
+				|| { tail -20 $(TOP_VIEWS)/views_$$view.log; echo "FAIL: tanager_rob view $$view"; exit 1; }; \
+		done && \
+		touch $@ && $(STAMP) write $@ $(TOP_VIEW_INPUTS) $(call final_inputs,tanager_rob) $(vault_view_files); \
+	fi
+
+# Neither level's flow writes a netlist beside its final database, so it is written here, without
+# taps, fill and decap, as the checks read it.
+$(RELEASE_DIR)/netlist/%.v: tests/scan/chains.tcl FORCE
+	@mkdir -p $(@D)
+	@test -f build/$*/final.odb || { echo "FAIL: build/$*/final.odb does not exist"; exit 1; }
+	NETLIST_ONLY=1 SCAN_DB=build/$*/final.odb SCAN_OUT=$(@D) $(OPENROAD) tests/scan/chains.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -20 $(@D)/$*.log; exit 1; }
+
+# Each piece as LEVEL:SOURCE, named LEVEL.* in the hand-off
+views_rob_vault = $(vault_view_files)
+views_tanager_rob = $(TOP_VIEWS)/build/tanager_rob/views/tanager_rob.lef \
+	$(foreach corner,$(RELEASE_CORNERS),$(TOP_VIEWS)/build/tanager_rob/views/tanager_rob_$(corner).lib)
+handoff_pieces = $(foreach level,$(RELEASE_LEVELS),$(addprefix $(level):,build/$(level)/final.gds $(views_$(level)) \
+	$(RELEASE_DIR)/netlist/$(level).v build/$(level)/final.spef \
+	$(foreach mode,$(RELEASE_MODES),constraints/$(level).$(mode).sdc)))
+
+handoff:
+	@missing=0; \
+	for file in $(foreach level,$(RELEASE_LEVELS),$(call final_inputs,$(level))) $(vault_view_files); do \
+		test -s $$file || { echo "FAIL: $$file does not exist"; missing=1; }; \
+	done; \
+	[ $$missing = 0 ] || { echo "FAIL: the hand-off needs both levels' final builds"; exit 1; }
+	@$(MAKE) --no-print-directory $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/netlist/$(level).v) \
+		$(if $(filter tanager_rob,$(RELEASE_LEVELS)),$(TOP_VIEWS)/views.stamp)
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(addprefix $(HANDOFF_DIR)/,$(RELEASE_LEVELS))
+	@for piece in $(handoff_pieces); do \
+		level=$${piece%%:*}; source=$${piece#*:}; name=$$(basename $$source); \
+		test -s $$source || { echo "FAIL: $$source does not exist"; exit 1; }; \
+		cp $$source $(HANDOFF_DIR)/$$level/$${name/#final/$$level}; \
+	done
+	@{ git rev-parse HEAD; git status --porcelain --untracked-files=no | cut -c4- | sed 's/^/modified /'; } > $(HANDOFF_DIR)/commit.txt
+	@cd $(HANDOFF_DIR) && find . -type f ! -name manifest.sha256 | sed 's|^\./||' | sort | xargs sha256sum > manifest.sha256
+	@cat $(HANDOFF_DIR)/manifest.sha256
+	@echo "hand-off of $$(($$(wc -l < $(HANDOFF_DIR)/manifest.sha256))) files in $(HANDOFF_DIR)"
+
+# SIGN-OFF
+# Both levels rebuilt to GDS, sign-off's full run on each, then the project's own checks. Every
+# step runs on whatever the steps before it left, and the target fails at the end if any failed.
+# RELEASE_BUILD=rob_vault judges the top as it stands, without starting its flow.
+RELEASE_BUILD ?= $(RELEASE_LEVELS)
+SIGNOFF_STEPS = build-rob_vault build-tanager_rob signoff-rob_vault signoff-tanager_rob \
+	scan-rob_vault scan-tanager_rob scan-refusal xprop xprop-refusal flat-timing flat-refusal \
+	targets-rob_vault targets-tanager_rob
+
+require_final = for file in $(call final_inputs,$1); do test -f $$file || { echo "FAIL: $$file does not exist"; exit 1; }; done
+signoff_verdict = python3 -c 'import json, sys; verdict = json.load(open("$1/report.json"))["verdict"]; \
+	print("SIGNOFF", verdict); sys.exit(verdict != "PASS")'
+
+# The top is built in a make of its own, after the partition's views exist, because make picks
+# the partition views that the top reads when it starts.
+step_build-rob_vault = $(if $(filter rob_vault,$(RELEASE_BUILD)),$(MAKE) rob_vault-final rob_vault-views && ) \
+	$(call require_final,rob_vault) && echo "rob_vault final $(if $(filter rob_vault,$(RELEASE_BUILD)),up to date,as it stands)"
+require_views = test -f $(ROUTED_VAULT_VIEWS)/rob_vault.lef || { echo "FAIL: the partition's routed views do not exist"; exit 1; }
+step_build-tanager_rob = $(require_views) && \
+	$(if $(filter tanager_rob,$(RELEASE_BUILD)),$(MAKE) tanager_rob-final VAULT_VIEWS=$(ROUTED_VAULT_VIEWS) && ) \
+	$(call require_final,tanager_rob) && echo "tanager_rob final $(if $(filter tanager_rob,$(RELEASE_BUILD)),up to date,as it stands)"
+step_signoff-rob_vault = $(call require_final,rob_vault) && { \
+	signoff run signoff/rob_vault.toml -j $(NUM_THREADS) --out build/signoff/rob_vault_full; \
+	$(call signoff_verdict,build/signoff/rob_vault_full); }
+step_signoff-tanager_rob = $(call require_final,tanager_rob) && $(require_views) && { \
+	signoff run signoff/tanager_rob.toml -j $(NUM_THREADS) -D vault_views=$(ROUTED_VAULT_VIEWS) \
+		--out build/signoff/tanager_rob_full; \
+	$(call signoff_verdict,build/signoff/tanager_rob_full); }
+step_scan-rob_vault = $(MAKE) scan-sim-rob_vault CHECK_STAGE=final
+step_scan-tanager_rob = $(MAKE) scan-sim-tanager_rob CHECK_STAGE=final
+step_scan-refusal = $(MAKE) scan-sim-broken-rob_vault scan-plan-broken-tanager_rob CHECK_STAGE=final
+step_xprop = $(MAKE) xprop
+step_xprop-refusal = $(MAKE) xprop-broken
+step_flat-timing = $(MAKE) flat-timing CHECK_STAGE=final
+step_flat-refusal = $(MAKE) flat-timing-broken CHECK_STAGE=final
+step_targets-rob_vault = $(MAKE) -o build/rob_vault/8_dpl.odb -o build/rob_vault/final.odb \
+	check-targets-rob_vault check-routing-rob_vault check-routing-bad-rob_vault
+step_targets-tanager_rob = $(call require_final,tanager_rob) && $(MAKE) -o build/tanager_rob/final.odb check-targets-top
+
+signoff:
+	@mkdir -p $(RELEASE_DIR)/steps && rm -f $(RELEASE_DIR)/steps/*
+	@for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory release-step-$$step; done
+	@echo "=== verdicts, logs in $(RELEASE_DIR)/steps"
+	@cat $(foreach step,$(SIGNOFF_STEPS),$(RELEASE_DIR)/steps/$(step).verdict)
+	@! grep -q '^FAIL' $(RELEASE_DIR)/steps/*.verdict || { echo "make signoff: FAIL"; exit 1; }
+	@echo "make signoff: PASS"
+
+release-step-%:
+	@echo "=== $*"
+	@start=$$(date +%s); \
+	if ( $(step_$*) ) > $(RELEASE_DIR)/steps/$*.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	printf "%-4s %-20s %6d s  %s\n" $$verdict $* $$(( $$(date +%s) - start )) \
+		"$$(grep -v -e '^make' -e '^ *$$' $(RELEASE_DIR)/steps/$*.log | tail -n 1 | cut -c1-110)" \
+		| tee $(RELEASE_DIR)/steps/$*.verdict
