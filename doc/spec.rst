@@ -74,7 +74,7 @@ Units
        write arbitration, reservation, header FIFO
    * -
      - staging_fifo
-     - Four sram_2p_128x64 side by side, 128 beats of 256 bits
+     - Four sram_2p_128x64 side by side, 64 beats of 256 bits in use
    * -
      - response_port
      - Output skid buffer, first and last flags, header, tag push
@@ -118,15 +118,25 @@ Sizing parameters
        rate lost up to 10 Gb/s beside light traffic on the other vaults
    * - TAG_CREDITS
      - 8 per link and partition
-     - Covers the tag round trip of about 17 cycles at one 64-byte response every four
-       cycles, so one link alone can carry a vault's full rate
+     - A vault at full rate on one link of 64-byte reads takes a credit every four cycles, so
+       each credit must be usable again 32 cycles after it was taken. The loop takes 16
+       cycles uncontended, which leaves 16 for waits in the lane and in staging (Tag credit
+       loop)
    * - Tag queue depth
      - 32 per link
      - Four partitions times eight credits, so the queue never fills
    * - Header FIFO depth
-     - 32
-     - Staging holds at most 64 responses of two beats, but the port drains one beat per
-       cycle, so 32 headers cover the 64 beats that two vaults can stage ahead of the port
+     - 16
+     - Headers pile up only while the link layer holds rsp_ready low, when the port is the
+       limit anyway. With rsp_ready high the most held in any bench run was 11 (tagstall).
+       Sixteen headers cover at most 64 beats, so staging addresses only the lower half of
+       its macros. Down from 32 to bring the top under the size ceiling
+   * - Stream length
+     - 255 cycles
+     - A lane that has been busy this long, with no gap of eight idle cycles, takes the
+       streaming priority of the write arbitration. In the bench the longest busy run of a
+       lightly loaded lane was 48 cycles (tagstall), and the longest in xfer_resets, where
+       all four vaults are saturated and must share the port evenly, was 192
 
 Size
 ~~~~
@@ -137,14 +147,48 @@ flops, clock gates and ties). Halving ORDER_DEPTH to 32 would remove about half 
 lists' 7,300 cells and take the partition further from the estimate, so ORDER_DEPTH stays at 64.
 
 The top had 37,596 cells at first synthesis. The lanes that keep a vault at full rate beside
-other traffic (eight beats each) brought it to 45,261 cells, 42,455 without buffers and ties,
-and 16,348 flops, three and a half times the estimate. Most of it is storage that the plan
-asks for: the four lanes (13,152 flops in response_merge with the header FIFOs) and the four
-32-entry tag queues that the per-partition tag credits need (1,872 flops). We correct the
-planned size of the top to 45,000 cells. That is over the sign-off size check's ceiling of 1.5
-times the locked 26,000 (39,000), which stands as an open item. Keeping beats in the staging
-macros' spare entries, or fewer lane beats with the credit loop recounted, are the ways back
-under it.
+other traffic (eight beats each) brought it to 42,457 cells without buffers and ties, over the
+sign-off size check's ceiling of 1.5 times the locked 26,000 (39,000). The fix of the tag
+credit loop added 857 cells. Two changes then brought the top to 37,896 cells without buffers
+and ties (40,246 with them, 15,218 of them flops):
+
+- The header FIFO holds 16 headers instead of 32, and staging addresses 64 entries instead
+  of 128 (Sizing parameters).
+- The head of every flop FIFO is an AND-OR over the decoded read pointer. The priority chain
+  that it replaced mapped to about 1,500 more cells, most of them in the lanes and the tag
+  queues.
+
+Fewer lane beats were tried as well. Seven beats, with the top keeping back one credit pulse
+after reset, mapped to more cells than eight and lost readout cycles in tagstall. The lanes
+stay at eight beats.
+
+.. list-table:: Top cells without buffers and ties, by unit
+   :header-rows: 1
+
+   * - Unit
+     - Before
+     - After
+   * - response_merge
+     - 31,603
+     - 28,380
+   * - tag_return
+     - 5,860
+     - 5,191
+   * - response_port
+     - 1,727
+     - 1,727
+   * - staging_fifo
+     - 1,553
+     - 884
+   * - status_sync
+     - 1,296
+     - 1,296
+   * - ahb_registers, config_sync, reset_control, top
+     - 418
+     - 418
+   * - Total
+     - 42,457
+     - 37,896
 
 Both partition parameters are fixed in the partition's RTL, because the hardened block is
 instantiated without parameter overrides.
@@ -229,12 +273,62 @@ writes it. The head response is read as its beats arrive, because waiting for al
 of a 128-byte response would take three cycles more.
 
 Write arbitration takes one beat per cycle from the four partitions in round robin, and may
-grant one lane on consecutive cycles. Two holds, both made from registers, come first: the
-lane of the port's head response goes first when it holds that response's next beat, and a
-lane four beats behind goes first. A beat that has waited 15 cycles is taken next, so no lane
-waits without bound. A response's first beat can be written only when a header FIFO entry is
-free. Thirty-two headers cover at most 128 beats, so staging never fills first. Two vaults at full rate give one beat per cycle, which is exactly what the port
-carries, so neither the write side nor the read side may lose a cycle to its own handshakes.
+grant one lane on consecutive cycles. Two holds, both made from registers, come first. The lane
+of the response under the staging read pointer goes first when it holds that response's next
+beat, and a beat that has waited 15 cycles goes next, so no lane waits without bound. After
+the holds, a streaming lane (Stream length) goes first in every cycle in which it was not
+granted, which gives a vault at full rate its beat every other cycle while lightly loaded
+vaults burst beside it. A response's first beat can be written only when a header FIFO entry
+is free. Sixteen headers cover at most 64 beats, so staging never fills first. Two vaults at
+full rate give one beat per cycle, which is exactly what the port carries, so neither the
+write side nor the read side may lose a cycle to its own handshakes.
+
+The source lane of each reserved response is kept in a FIFO of its own, pushed at reservation
+and popped when staging reads the response's last beat. The header FIFO pops only when the
+port takes that beat, up to three beats later, which left the hold on the wrong lane.
+
+Tag credit loop
+~~~~~~~~~~~~~~~
+
+A retired slot's first flit is on the partition's out pins three cycles after the pick, and a
+returned credit is counted two cycles after its pulse on the partition's tag_credit pins. At
+one 64-byte response every four cycles, that leaves 27 cycles from the first flit to the credit
+pulse. Uncontended it takes 11: three to the staging write, three to the first beat on the
+port, two to the last beat, and one each to the tag push, the tag port and the credit pulse.
+The credit flops in tag_return drive the partition pins directly, without the second stage
+first planned.
+
+Beside light traffic on the other vaults (the tagstall run), plain round robin gave the
+lightly loaded vaults' bursts two thirds of the write side, and a lane four beats behind went
+first, which favoured those bursts too. We traced the readout of the vault at full rate over
+the run's 8,000-cycle window.
+
+.. list-table:: Vault 2 in tagstall, beside light traffic
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Readout cycles lost
+     - 8 (2 without a tag credit, 6 restarting the pick after it)
+     - 0
+   * - Responses with more than 27 cycles from first flit to credit pulse
+     - 4 of 1,998, the longest 30
+     - 0 of 2,000, the longest 21
+   * - Longest wait from first flit to staging write
+     - 11 cycles
+     - 5 cycles
+   * - Longest wait from staging write to the first beat on the port
+     - 16 cycles
+     - 14 cycles
+   * - Slots freed
+     - 108.65 Gb/s
+     - 108.80 Gb/s
+
+Each change is needed. Over eight tagstall runs (+seed 0 and 11 to 17) the readout lost no
+cycle with all of them, 4 with the second credit stage kept, 22 with the hold taken from the
+header FIFO, 20 with the four-beat hold kept, and 52 without the streaming priority. The
+head latency stays at 11 cycles.
 
 Clocks and modes
 ----------------
@@ -385,7 +479,7 @@ Full scan uses our own swap to SDFH and stitching by location, because the tool'
 fails on ASAP7. SDFH has only QN, so chains invert. Each chain holds under 500 flops of one
 clock. The partition has 12 chains on its own ports (scan_in[11:0], scan_out[11:0]). The top
 brings each partition's chains to top ports and adds 40 core_clk chains and one fabric_clk
-chain. The top's 16,190 core_clk flops need 33 chains under 500; 40 leave room for growth. Only reset synchronizer flops stay out of the chains. Clock gates come from the
+chain. The top's core_clk flops (about 15,000) need 31 chains under 500, and 40 leave room for growth. Only reset synchronizer flops stay out of the chains. Clock gates come from the
 clock_gate wrapper on the enables of the order lists, slot state and FIFOs.
 
 Protocol models

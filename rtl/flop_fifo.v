@@ -84,11 +84,13 @@ module flop_fifo #(
   reg [WIDTH-1:0] head_value;
   integer j;
 
+  // The head is an AND-OR over the decoded pointer. Written as a priority chain, it mapped to
+  // about 1,500 more cells over the top's FIFOs.
   always @(*) begin
     head_value = {WIDTH{1'b0}};
     for (j = 0; j < DEPTH; j = j + 1)
-      if (read_pointer == j[POINTER_WIDTH-1:0])
-        head_value = entries[j*WIDTH +: WIDTH];
+      head_value = head_value
+                 | ({WIDTH{read_pointer == j[POINTER_WIDTH-1:0]}} & entries[j*WIDTH +: WIDTH]);
   end
 
   assign head = head_value;

@@ -24,7 +24,8 @@ module merge_lane (
     output [63:0]  beat_header,
     input          beat_grant,
     output         behind,         // the lane goes ahead of the others
-    output         stored          // a beat waits in the FIFO
+    output         stored,         // a beat waits in the FIFO
+    output         streaming       // the lane has been busy for 255 cycles
 );
 
   // INPUT REGISTER
@@ -175,7 +176,6 @@ module merge_lane (
   reg  [3:0] held;                 // copy of the FIFO count
   wire       held_one    = held != 4'd0;
   wire       held_two    = held > 4'd1;
-  wire       held_four   = held > 4'd3;
   wire       next_paired = out_valid && (low_valid ^ input_valid);
   wire       offer_kept  = held_one || paired || next_paired;
   wire       offer_again = held_two || (held_one && paired) || next_paired;
@@ -191,10 +191,7 @@ module merge_lane (
   assign offer_first = beat_grant || head_first;
 
   // PRIORITY
-  // A lane four beats behind goes first, a little before its partition runs out of credits,
-  // because a partition at full rate can catch up only here while a lightly loaded one
-  // catches up by itself. A beat that has waited fifteen cycles also goes first, so no lane
-  // waits for ever behind two that stay behind.
+  // A beat that has waited fifteen cycles goes first, so that no lane waits for ever.
   reg [3:0] waited;
 
   always @(posedge clk)
@@ -203,7 +200,29 @@ module merge_lane (
     else if (waited != 4'd15)
       waited <= waited + 4'd1;
 
-  assign behind = held_four || (waited == 4'd15 && !beat_grant);
+  assign behind = waited == 4'd15 && !beat_grant;
+
+  // STREAM LENGTH
+  // A lane that has held flits or beats for 255 cycles, with no gap of eight idle cycles, is
+  // taken to carry a vault at full rate. Bursts of lightly loaded vaults stay far shorter.
+  reg  [7:0] busy_cycles;
+  reg  [2:0] idle_cycles;
+  wire       busy = input_valid || low_valid || held_one;
+
+  always @(posedge clk)
+    if (!rst_n) begin
+      busy_cycles <= 8'd0;
+      idle_cycles <= 3'd0;
+    end else if (busy) begin
+      idle_cycles <= 3'd0;
+      if (busy_cycles != 8'd255)
+        busy_cycles <= busy_cycles + 8'd1;
+    end else if (idle_cycles == 3'd7)
+      busy_cycles <= 8'd0;
+    else
+      idle_cycles <= idle_cycles + 3'd1;
+
+  assign streaming = busy_cycles == 8'd255;
 
   // GRANTED BEAT
   assign beat_first = head_first;

@@ -14,10 +14,11 @@ module response_merge (
 
     // Staging write
     output reg         write_valid,
-    output reg [6:0]   write_address,
+    output reg [5:0]   write_address,
     output reg         write_last,
     output reg [255:0] write_data,
     input              entry_freed,
+    input              response_read,
 
     // Header FIFO head, read by the response port
     output [63:0]  head_header,
@@ -36,6 +37,7 @@ module response_merge (
   wire [255:0]  beat_header;
   wire [3:0]    behind;
   wire [3:0]    stored;
+  wire [3:0]    streaming;
 
   genvar n;
   generate
@@ -59,23 +61,24 @@ module response_merge (
           .beat_header (beat_header[64*n +: 64]),
           .beat_grant  (grant[n]),
           .behind      (behind[n]),
-          .stored      (stored[n])
+          .stored      (stored[n]),
+          .streaming   (streaming[n])
       );
     end
   endgenerate
 
   // HEADER ROOM
-  // Header FIFO entries are counted when a response reserves them. 32 headers
-  // cover at most 128 beats, so the header limit always binds before staging
+  // Header FIFO entries are counted when a response reserves them. 16 headers
+  // cover at most 64 beats, so the header limit always binds before staging
   // fills and staging entries need no check of their own.
-  reg  [5:0] headers_reserved;      // 0 to 32
+  reg  [5:0] headers_reserved;      // 0 to 16
   reg        header_release;        // head_pop one cycle late, off the rsp_ready path
   reg  [7:0] entries_reserved;      // kept for the overflow check only
 
   wire       reserve      = |(grant & beat_first);
   wire       reserve_four = |(grant & beat_first & beat_size);
   wire [5:0] headers_kept = headers_reserved - {5'd0, header_release};
-  wire       header_room  = reserve ? headers_kept < 6'd31 : headers_kept < 6'd32;   // for the next cycle
+  wire       header_room  = reserve ? headers_kept < 6'd15 : headers_kept < 6'd16;   // for the next cycle
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -93,21 +96,30 @@ module response_merge (
   // Round robin, one cycle ahead, over the lanes that offer a beat for the
   // next cycle. A first beat also needs a header FIFO entry.
   //
-  // Two holds come first. When the lane of the port's head response holds
-  // its next beat, that beat goes ahead, because staging is read in order and
-  // the port would otherwise wait for it. While a lane is behind, the other
-  // lanes hold back, except for the head response. Both holds come from
-  // registers, and a lane that causes one always offers, so they add nothing
-  // to the late inputs of the grant loop.
+  // Two holds come first. When the lane of the response under the staging
+  // read pointer holds that response's next beat, that beat goes ahead,
+  // because staging is read in order and the port would otherwise wait for
+  // it. While a beat has waited fifteen cycles, the other lanes hold back,
+  // except for that response. Both holds come from registers, and a lane that
+  // causes one always offers, so they add nothing to the late inputs of the
+  // grant loop.
+  //
+  // After the holds, a streaming lane that was not granted in this cycle goes
+  // first. That gives a vault at full rate its beat every other cycle while
+  // lightly loaded vaults burst beside it. With plain round robin its tags
+  // came back up to 30 cycles after its first flit left, and its eight tag
+  // credits ran out.
   reg  [3:0] last_grant;            // one-hot
-  reg  [3:0] port_lane;             // source of the port's head response, a cycle late
+  wire [3:0] port_lane;
   wire       header_empty;
   wire [3:0] port_busy = port_lane & ~offer_first & stored;
   wire [3:0] held_back = (~port_busy & {4{|port_busy}})
                        | (~behind & {4{|behind}} & (offer_first | ~port_lane));
   wire [3:0] eligible  = offer & ~held_back & (~offer_first | {4{header_room}});
-  wire [3:0] after     = eligible & ~((last_grant << 1) - 4'd1);
-  wire [3:0] pick      = |after ? lowest(after) : lowest(eligible);
+  wire [3:0] streamed  = eligible & streaming & ~grant;
+  wire [3:0] pool      = |streamed ? streamed : eligible;
+  wire [3:0] after     = pool & ~((last_grant << 1) - 4'd1);
+  wire [3:0] pick      = |after ? lowest(after) : lowest(pool);
 
   function [3:0] lowest(input [3:0] request);
     lowest = request & ~(request - 4'd1);
@@ -117,34 +129,58 @@ module response_merge (
     if (!rst_n) begin
       grant      <= 4'd0;
       last_grant <= 4'b1000;
-      port_lane  <= 4'd0;
     end else begin
-      grant     <= pick;
-      port_lane <= {4{~header_empty}} & (4'd1 << head_partition);
+      grant <= pick;
       if (|pick)
         last_grant <= pick;
     end
 
-  // RESERVATION
-  reg  [6:0]  allocate_pointer;
-  reg  [27:0] next_entry;          // lane N in slice N
+  // READ ORDER
+  // Source lane of each reserved response, popped when staging reads its last
+  // beat. The header FIFO pops only when the port takes that beat, up to three
+  // beats later, which kept the hold on the previous response's lane.
+  wire       read_empty;
+  wire [1:0] read_partition;
 
-  wire [6:0] lane_entry =
-      ({7{grant[0]}} & next_entry[6:0])   | ({7{grant[1]}} & next_entry[13:7]) |
-      ({7{grant[2]}} & next_entry[20:14]) | ({7{grant[3]}} & next_entry[27:21]);
-  wire [6:0] entry = reserve ? allocate_pointer : lane_entry;
+  flop_fifo #(
+      .WIDTH         (2),
+      .DEPTH         (16),
+      .POINTER_WIDTH (4),
+      .COUNT_WIDTH   (5)
+  ) read_order (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .store      (reserve),
+      .push       (reserve),
+      .write_data ({grant[3] | grant[2], grant[3] | grant[1]}),
+      .pop        (response_read),
+      .head       (read_partition),
+      .empty      (read_empty)
+  );
+
+  assign port_lane = {4{~read_empty}} & (4'd1 << read_partition);
+
+  // RESERVATION
+  reg  [5:0]  allocate_pointer;
+  reg  [23:0] next_entry;          // lane N in slice N
+
+  wire [5:0] lane_entry =
+      ({6{grant[0]}} & next_entry[5:0])   | ({6{grant[1]}} & next_entry[11:6]) |
+      ({6{grant[2]}} & next_entry[17:12]) | ({6{grant[3]}} & next_entry[23:18]);
+  wire [5:0] entry = reserve ? allocate_pointer : lane_entry;
 
   integer k;
   always @(posedge clk)
     if (!rst_n) begin
-      allocate_pointer <= 7'd0;
-      next_entry       <= 28'd0;
+      allocate_pointer <= 6'd0;
+      next_entry       <= 24'd0;
     end else begin
       if (reserve)
-        allocate_pointer <= allocate_pointer + (reserve_four ? 7'd4 : 7'd2);
+        allocate_pointer <= allocate_pointer + (reserve_four ? 6'd4 : 6'd2);
       for (k = 0; k < 4; k = k + 1)
         if (grant[k])
-          next_entry[7*k +: 7] <= entry + 7'd1;
+          next_entry[6*k +: 6] <= entry + 6'd1;
     end
 
   // WRITE REGISTER
@@ -186,9 +222,9 @@ module response_merge (
   // HEADER FIFO
   flop_fifo #(
       .WIDTH         (66),
-      .DEPTH         (32),
-      .POINTER_WIDTH (5),
-      .COUNT_WIDTH   (6)
+      .DEPTH         (16),
+      .POINTER_WIDTH (4),
+      .COUNT_WIDTH   (5)
   ) headers (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -216,9 +252,9 @@ module response_merge (
   always @(posedge clk)
     if (rst_n && reset_seen) begin
       assert ((grant & (grant - 4'd1)) == 4'd0);
-      assert (entries_reserved <= 8'd128);
-      assert (!(reserve && headers_reserved == 6'd32));
-      assert (headers_reserved <= 6'd32);
+      assert (entries_reserved <= 8'd64);
+      assert (!(reserve && headers_reserved == 6'd16));
+      assert (headers_reserved <= 6'd16);
       assert (!(head_pop && header_empty));
     end
 

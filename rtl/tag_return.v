@@ -16,10 +16,8 @@ module tag_return (
     output     [43:0]  tag_id_out,
 
     // Tag credits, bit L of partition N at 4N + L
-    output reg [15:0]  tag_credit
+    output     [15:0]  tag_credit
 );
-
-  wire [15:0] credit_stage;
 
   genvar l;
   generate
@@ -90,6 +88,9 @@ module tag_return (
       assign tag_id_out[11*l +: 11] = id;
 
       // CREDIT
+      // The credit flops drive the partition pins with no second stage. A vault at full
+      // rate on one link spends its eight credits in 32 cycles, and the extra cycle left
+      // its readout idle beside light traffic on the other vaults.
       reg [3:0] credit;            // one bit per partition
 
       always @(posedge clk)
@@ -98,18 +99,11 @@ module tag_return (
         else
           credit <= {4{take}} & (4'd1 << partition);
 
-      assign credit_stage[l]      = credit[0];
-      assign credit_stage[4 + l]  = credit[1];
-      assign credit_stage[8 + l]  = credit[2];
-      assign credit_stage[12 + l] = credit[3];
+      assign tag_credit[l]      = credit[0];
+      assign tag_credit[4 + l]  = credit[1];
+      assign tag_credit[8 + l]  = credit[2];
+      assign tag_credit[12 + l] = credit[3];
     end
   endgenerate
-
-  // Second stage for the run down to the partitions
-  always @(posedge clk)
-    if (!rst_n)
-      tag_credit <= 16'd0;
-    else
-      tag_credit <= credit_stage;
 
 endmodule

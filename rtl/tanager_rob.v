@@ -258,10 +258,11 @@ module tanager_rob (
 
   // MERGE
   wire         write_valid;
-  wire [6:0]   write_address;
+  wire [5:0]   write_address;
   wire         write_last;
   wire [255:0] write_data;
   wire         entry_freed;
+  wire         response_read;
   wire [63:0]  head_header;
   wire [1:0]   head_partition;
   wire         head_pop;
@@ -281,6 +282,7 @@ module tanager_rob (
       .write_last     (write_last),
       .write_data     (write_data),
       .entry_freed    (entry_freed),
+      .response_read  (response_read),
       .head_header    (head_header),
       .head_partition (head_partition),
       .head_pop       (head_pop)
@@ -303,6 +305,7 @@ module tanager_rob (
       .write_data    (write_data),
       .port_room     (port_room),
       .entry_freed   (entry_freed),
+      .response_read (response_read),
       .beat_valid    (beat_valid),
       .beat_first    (beat_first),
       .beat_last     (beat_last),
