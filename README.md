@@ -50,7 +50,7 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs sign-off's lock, design, bench and mutant checks on both levels, the partition flow to
+It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow to
 detailed placement with its targets and flow fault checks, and early sign-off of the placed
 partition and the top's synthesized netlist. It prints `check: N passed, N failed`.
 
