@@ -337,7 +337,12 @@ module tanager_rob_tb;
   always @(posedge core_clk) begin
     model.cycle = cycle;
     core_edges++;
-    if ($realtime == core_fall_time) fall_edges = core_edges;
+    // The fall of core_rst_n at this instant may not have reached its own process yet, so
+    // note it here too. Otherwise the window would be counted from the previous reset.
+    if (!core_rst_n && (core_fall_time <= core_rise_time || $realtime == core_fall_time)) begin
+      core_fall_time = $realtime;
+      fall_edges = core_edges;
+    end
     check_reset_window();
     if (!core_rst_n) begin
       if (!core_in_reset) model.core_reset($realtime);
