@@ -538,3 +538,67 @@ data only as good or stray, leaves out SRAM read latency and reduces the top to 
 A held tag port stops only its own link's reads that are already outstanding. A controller that
 keeps allocating for that link will in the end hold every slot on it, which is the controller's
 to avoid.
+
+Verification
+------------
+
+The testbench (tb/tanager_rob_tb.sv) drives all four vault controllers, the link layer's
+response and tag ports and the AHB-Lite master, and checks every response, tag and register
+against the reference model (model/reference.sv). Its twelve runs are listed in design.json.
+Sign-off's function checks on commit 1219213 gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Bar
+   * - Bench
+     - 12 of 12 runs pass, 7.9 s of simulation
+     - every run
+   * - Vault and port throughput, head latency
+     - 108.8 Gb/s, 217.6 Gb/s, 11 cycles
+     - 108.8, 217.6, at most 14
+   * - Line coverage
+     - 100% (604 of 604)
+     - 90%
+   * - Branch coverage
+     - 99.25% (266 of 268)
+     - 90%
+   * - Mutants, all logic
+     - 28 of 30
+     - 26
+   * - Mutants, control logic
+     - 17 of 20
+     - 14
+
+The two branches not reached are the saturation of the AHB reset wait (ahb_registers, a data
+phase held with ahb_hready low through three cycles of fabric reset) and the asynchronous reset
+arm of reset_sync as the coverage tool counts it.
+
+Each surviving mutant was run against every output, cycle by cycle, beside the unchanged design
+in all twelve runs:
+
+- Three change no output. ``link_full`` stuck at 0 in the allocation (a taken slot is never in
+  an order list, so a list holds at most 63 entries), ``high_half`` stuck at 0 in slot_state (the
+  high mask bits of a 64-byte slot feed only flits that are dropped as out of size), and an
+  order-list entry's clock gate held closed in reset (the entry is written before it is read).
+- Two change only what the interface leaves open. The status request synchronizer reset to 01
+  makes the first status transfer after a fabric reset one fabric cycle early, and an inverted
+  snapshot condition lets the snapshot follow the live counters while a transfer is pending.
+  The second is a real clock-crossing hazard, since the fabric would sample a changing bus, but
+  zero-delay simulation cannot show it. No bench run catches either.
+
+Seeds 1 to 40 of every seeded run were also run outside the configuration. All pass except
+tagstall with seeds 24, 26 and 27, where the vault at full rate frees slots at 108.73 to
+108.75 Gb/s. There, all four partitions send at once, and the port's head response, written
+one beat every other cycle beside the streaming vault, holds the port. The vault's tag loop
+then takes 28 to 31 cycles against its budget of 27 (Tag credit loop), and its readout stops
+for 3 to 4 cycles. This is an open miss against the vault rate.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 1219213 for the first full layout of both levels. From then on an
+RTL change needs a reason from a report, a review or a failing test, named in its commit. The
+tagstall seeds above are the first such reason.
