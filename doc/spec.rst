@@ -596,6 +596,17 @@ one beat every other cycle beside the streaming vault, holds the port. The vault
 then takes 28 to 31 cycles against its budget of 27 (Tag credit loop), and its readout stops
 for 3 to 4 cycles. This is an open miss against the vault rate.
 
+A trace of seed 27 found the cause in the write arbitration. A lane granted in one cycle offers
+its next beat as the first of a response, so the port hold lets go after every grant, and the
+port's head response gets one beat every other cycle while its later beats already wait in the
+lane. Staging waits reached 21 cycles. Holding the port's lane after a grant until the
+response's last beat, with the 15-cycle hold exempting that lane, lost no readout cycle over
+seeds 1 to 40 and passed every other run with seeds 1 to 40, in a scratch copy that was not
+laid out (38,352 top cells). It puts the lane FIFO's last flag on the grant loop. Two smaller
+effects stay: when a partition's tag credits run out, its unordered candidate search restarts
+a cycle late, and bursts in which all four vaults send at once still lose 18 cycles over seeds
+41 to 500, none below the rate bar.
+
 RTL freeze
 ~~~~~~~~~~
 
