@@ -26,3 +26,18 @@ rob_vault-cts-3,uncommitted,rob_vault,9_cts,66.3,0.0,0.7,,,9993.0,3663.4,"every 
 rob_vault-grt-5,uncommitted,rob_vault,10_grt,71.4,0.0,8.1,0,,9993.0,3716.2,"522 more hold buffers in two rounds; port skew 22.9 ps at FF, clock slew 43.4 ps at TT; hold is the FF figure"
 rob_vault-route-6,uncommitted,rob_vault,11_route,69.1,0.0,0.3,0,0,9993.0,3716.2,"routed clean in 15.6 min on 8 threads, extracted; hold is the FF figure"
 rob_vault-final-1,uncommitted,rob_vault,12_final,69.6,0.0,7.5,0,0,9993.0,3718.7,"after the ECO (2 slew and 31 hold buffers, 66 nets rerouted); sign-off: slack, clocks, electrical, ir (0.83%), drc, lvs and routing pass; only the bench's tagstall run fails; hold is the FF figure"
+tanager_rob-cts-3,uncommitted,tanager_rob,9_cts,6.2,0.0,1.9,,,83316.9,9879.0,"lane RTL of 13:29; tree with gated branches balanced, early branches padded and wide leaves split; 2,413 hold buffers; core_clk skew 77.8 ps and port skew 46.0 ps at SS (placement estimate); clock slew 60.3 ps at TT"
+tanager_rob-route-6,uncommitted,tanager_rob,global_route,-28.9,-79.3,-81.7,,,83316.9,9976.3,"global route of cts-3 with two repair rounds; core_clk 413 to 584 ps at SS, the late tail on two clock nets that cross staging banks 1 and 2 and were routed round the macros' top edge; hold misses at FF between registers of one lane on either side of the banks; port skew 37.8 ps, clock slew 73.1 ps at TT; overflow not recorded"
+tanager_rob-cts-4,uncommitted,tanager_rob,9_cts,,,,,,83316.9,,"channel copies, 20 registers a gate, and every clock driver over 20 ps late moved up a level: the upper nets slowed, skew 167.8 ps, port skew 95.4 ps at SS, 6,650 hold buffers; not routed"
+tanager_rob-cts-5,uncommitted,tanager_rob,9_cts,12.9,0.0,3.2,,,83316.9,10008.8,"channel copies and 20 registers a gate, no drivers moved: skew 72.6 ps, port skew 38.8 ps at SS (tag_return), clock slew 39.2 ps at TT, 3,375 hold buffers"
+tanager_rob-cts-6,uncommitted,tanager_rob,9_cts,17.1,0.0,1.9,,,83316.9,10100.2,"as cts-5 with late port drivers moved up a level: 44 moved, mostly onto one ungated net that also fed three staging macros, skew 107.2 ps, port skew 59.3 ps at SS, 3,474 hold buffers"
+tanager_rob-route-7,uncommitted,tanager_rob,global_route,-81.8,-189.2,-70.5,0,,83316.9,10100.2,"global route of cts-6 before repair, stopped: late launch registers on the overloaded ungated branch"
+tanager_rob-cts-7,uncommitted,tanager_rob,9_cts,6.2,0.0,3.0,,,83316.9,10496.5,"top RTL of 15:18; staging macro buffers beside their feeds: macro clock pins 80 ps late at FF, 279 macro pins in hold repair, 3,891 hold buffers; port skew 30.5 ps at SS"
+tanager_rob-cts-8,uncommitted,tanager_rob,9_cts,7.5,0.0,5.4,,,83316.9,10418.8,"macro buffers at the macros on gated feeds, one each, and BUFx2 steps for the gated balance (-2.5 ps): 2,629 hold buffers, 14 macro pins; port skew 41.7 ps at SS, a level-3 buffer padded at its input"
+tanager_rob-cts-9,uncommitted,tanager_rob,9_cts,52.1,0.0,0.1,,,83316.9,9417.8,"committed top RTL of 15:47, 37,896 cells; padding ahead of registers where a driver also feeds the tree; port skew 41.7 ps at SS, an ungated parent driving 19 split leaves; 3,000 hold buffers"
+tanager_rob-route-8,uncommitted,tanager_rob,global_route,-24.1,-102.7,-35.5,0,,83316.9,9417.8,"global route of cts-9 before repair, stopped for cts-11; no clock net detoured"
+tanager_rob-cts-10,uncommitted,tanager_rob,9_cts,,,,,,83316.9,,"parents of split leaves split too; a delay cell drove 16 registers at 67 ps slew at TT; port skew 41.4 ps at SS"
+tanager_rob-cts-11,uncommitted,tanager_rob,9_cts,24.9,0.0,1.2,,,83316.9,9427.7,"the driver's own size next to the registers; skew 68.8 ps, port skew 34.9, 27.1 and 23.5 ps at SS, TT and FF (response_port skid_data), clock slew 44.9 ps at TT; 3,051 hold buffers"
+tanager_rob-route-9,uncommitted,tanager_rob,global_route,0.0,0.0,-12.7,0,,83316.9,9577.2,"global route of cts-11, M2 to M7 at 0.2 adjustment, two repair rounds: SS setup +3.8 ps, FF hold -12.7 ps on one scan path (write_data[27] to [37]); before repair -38.8 ps (TNS -219.4) and -31.2 ps; port skew 49.0 ps, clock slew 48.3 ps at TT"
+tanager_rob-route-10,uncommitted,tanager_rob,11_route,0.0,0.0,-11.2,,0,83316.9,9577.2,"detailed route of route-9 on 8 threads, 49 minutes, 25,377 violations after the first pass and 0 at the end; no antenna rule in the kit; own extraction: SS setup +0.8 ps, FF hold -11.2 ps at 4 endpoints"
+tanager_rob-final-1,uncommitted,tanager_rob,final,0.8,0.0,-11.2,,0,83316.9,9459.9,"sign-off in three runs: drc (177 of 885 windows), routing, lvs, clocks (port skew 50.7 ps of 58.8, slew 45.3 ps) and timing setup pass; hold misses at 4 endpoints by up to 11.2 ps at FF, 191 slew misses (test_mode unbuffered, gate clones' SE), IR drop 11.2% VDD and 9.2% VSS at 289 mW"

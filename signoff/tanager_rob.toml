@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [vars]
-vault_views = "build/tanager_rob/abstract"
+vault_views = "build/rob_vault/views"
 
 [files]
 synth = "build/tanager_rob/1_synth.v"
@@ -63,238 +63,238 @@ load_ff = 5.0
 # (flow/tanager_rob/bumps.tcl).
 [power]
 sources.VDD = [
-    ["M9", 51.696, 30.505],
-    ["M9", 51.696, 34.005],
-    ["M9", 51.696, 37.505],
-    ["M9", 51.696, 41.005],
-    ["M9", 51.696, 44.505],
-    ["M9", 51.696, 80.505],
-    ["M9", 51.696, 84.005],
-    ["M9", 51.696, 87.505],
-    ["M9", 51.696, 91.005],
-    ["M9", 51.696, 94.505],
-    ["M9", 94.896, 30.505],
-    ["M9", 94.896, 34.005],
-    ["M9", 94.896, 37.505],
-    ["M9", 94.896, 41.005],
-    ["M9", 94.896, 44.505],
-    ["M9", 94.896, 80.505],
-    ["M9", 94.896, 84.005],
-    ["M9", 94.896, 87.505],
-    ["M9", 94.896, 91.005],
-    ["M9", 94.896, 94.505],
-    ["M9", 138.096, 30.505],
-    ["M9", 138.096, 34.005],
-    ["M9", 138.096, 37.505],
-    ["M9", 138.096, 41.005],
-    ["M9", 138.096, 44.505],
-    ["M9", 138.096, 80.505],
-    ["M9", 138.096, 84.005],
-    ["M9", 138.096, 87.505],
-    ["M9", 138.096, 91.005],
-    ["M9", 138.096, 94.505],
-    ["M9", 202.896, 30.505],
-    ["M9", 202.896, 34.005],
-    ["M9", 202.896, 37.505],
-    ["M9", 202.896, 41.005],
-    ["M9", 202.896, 44.505],
-    ["M9", 202.896, 80.505],
-    ["M9", 202.896, 84.005],
-    ["M9", 202.896, 87.505],
-    ["M9", 202.896, 91.005],
-    ["M9", 202.896, 94.505],
-    ["M9", 246.096, 30.505],
-    ["M9", 246.096, 34.005],
-    ["M9", 246.096, 37.505],
-    ["M9", 246.096, 41.005],
-    ["M9", 246.096, 44.505],
-    ["M9", 246.096, 80.505],
-    ["M9", 246.096, 84.005],
-    ["M9", 246.096, 87.505],
-    ["M9", 246.096, 91.005],
-    ["M9", 246.096, 94.505],
-    ["M9", 289.296, 30.505],
-    ["M9", 289.296, 34.005],
-    ["M9", 289.296, 37.505],
-    ["M9", 289.296, 41.005],
-    ["M9", 289.296, 44.505],
-    ["M9", 289.296, 80.505],
-    ["M9", 289.296, 84.005],
-    ["M9", 289.296, 87.505],
-    ["M9", 289.296, 91.005],
-    ["M9", 289.296, 94.505],
-    ["M9", 354.096, 30.505],
-    ["M9", 354.096, 34.005],
-    ["M9", 354.096, 37.505],
-    ["M9", 354.096, 41.005],
-    ["M9", 354.096, 44.505],
-    ["M9", 354.096, 80.505],
-    ["M9", 354.096, 84.005],
-    ["M9", 354.096, 87.505],
-    ["M9", 354.096, 91.005],
-    ["M9", 354.096, 94.505],
-    ["M9", 397.296, 30.505],
-    ["M9", 397.296, 34.005],
-    ["M9", 397.296, 37.505],
-    ["M9", 397.296, 41.005],
-    ["M9", 397.296, 44.505],
-    ["M9", 397.296, 80.505],
-    ["M9", 397.296, 84.005],
-    ["M9", 397.296, 87.505],
-    ["M9", 397.296, 91.005],
-    ["M9", 397.296, 94.505],
-    ["M9", 440.496, 30.505],
-    ["M9", 440.496, 34.005],
-    ["M9", 440.496, 37.505],
-    ["M9", 440.496, 41.005],
-    ["M9", 440.496, 44.505],
-    ["M9", 440.496, 80.505],
-    ["M9", 440.496, 84.005],
-    ["M9", 440.496, 87.505],
-    ["M9", 440.496, 91.005],
-    ["M9", 440.496, 94.505],
-    ["M9", 505.296, 30.505],
-    ["M9", 505.296, 34.005],
-    ["M9", 505.296, 37.505],
-    ["M9", 505.296, 41.005],
-    ["M9", 505.296, 44.505],
-    ["M9", 505.296, 80.505],
-    ["M9", 505.296, 84.005],
-    ["M9", 505.296, 87.505],
-    ["M9", 505.296, 91.005],
-    ["M9", 505.296, 94.505],
-    ["M9", 548.496, 30.505],
-    ["M9", 548.496, 34.005],
-    ["M9", 548.496, 37.505],
-    ["M9", 548.496, 41.005],
-    ["M9", 548.496, 44.505],
-    ["M9", 548.496, 80.505],
-    ["M9", 548.496, 84.005],
-    ["M9", 548.496, 87.505],
-    ["M9", 548.496, 91.005],
-    ["M9", 548.496, 94.505]
+    ["M9", 51.696, 40.360],
+    ["M9", 51.696, 43.860],
+    ["M9", 51.696, 47.360],
+    ["M9", 51.696, 50.860],
+    ["M9", 51.696, 54.360],
+    ["M9", 51.696, 90.360],
+    ["M9", 51.696, 93.860],
+    ["M9", 51.696, 97.360],
+    ["M9", 51.696, 100.860],
+    ["M9", 51.696, 104.360],
+    ["M9", 94.896, 40.360],
+    ["M9", 94.896, 43.860],
+    ["M9", 94.896, 47.360],
+    ["M9", 94.896, 50.860],
+    ["M9", 94.896, 54.360],
+    ["M9", 94.896, 90.360],
+    ["M9", 94.896, 93.860],
+    ["M9", 94.896, 97.360],
+    ["M9", 94.896, 100.860],
+    ["M9", 94.896, 104.360],
+    ["M9", 138.096, 40.360],
+    ["M9", 138.096, 43.860],
+    ["M9", 138.096, 47.360],
+    ["M9", 138.096, 50.860],
+    ["M9", 138.096, 54.360],
+    ["M9", 138.096, 90.360],
+    ["M9", 138.096, 93.860],
+    ["M9", 138.096, 97.360],
+    ["M9", 138.096, 100.860],
+    ["M9", 138.096, 104.360],
+    ["M9", 202.896, 40.360],
+    ["M9", 202.896, 43.860],
+    ["M9", 202.896, 47.360],
+    ["M9", 202.896, 50.860],
+    ["M9", 202.896, 54.360],
+    ["M9", 202.896, 90.360],
+    ["M9", 202.896, 93.860],
+    ["M9", 202.896, 97.360],
+    ["M9", 202.896, 100.860],
+    ["M9", 202.896, 104.360],
+    ["M9", 246.096, 40.360],
+    ["M9", 246.096, 43.860],
+    ["M9", 246.096, 47.360],
+    ["M9", 246.096, 50.860],
+    ["M9", 246.096, 54.360],
+    ["M9", 246.096, 90.360],
+    ["M9", 246.096, 93.860],
+    ["M9", 246.096, 97.360],
+    ["M9", 246.096, 100.860],
+    ["M9", 246.096, 104.360],
+    ["M9", 289.296, 40.360],
+    ["M9", 289.296, 43.860],
+    ["M9", 289.296, 47.360],
+    ["M9", 289.296, 50.860],
+    ["M9", 289.296, 54.360],
+    ["M9", 289.296, 90.360],
+    ["M9", 289.296, 93.860],
+    ["M9", 289.296, 97.360],
+    ["M9", 289.296, 100.860],
+    ["M9", 289.296, 104.360],
+    ["M9", 354.096, 40.360],
+    ["M9", 354.096, 43.860],
+    ["M9", 354.096, 47.360],
+    ["M9", 354.096, 50.860],
+    ["M9", 354.096, 54.360],
+    ["M9", 354.096, 90.360],
+    ["M9", 354.096, 93.860],
+    ["M9", 354.096, 97.360],
+    ["M9", 354.096, 100.860],
+    ["M9", 354.096, 104.360],
+    ["M9", 397.296, 40.360],
+    ["M9", 397.296, 43.860],
+    ["M9", 397.296, 47.360],
+    ["M9", 397.296, 50.860],
+    ["M9", 397.296, 54.360],
+    ["M9", 397.296, 90.360],
+    ["M9", 397.296, 93.860],
+    ["M9", 397.296, 97.360],
+    ["M9", 397.296, 100.860],
+    ["M9", 397.296, 104.360],
+    ["M9", 440.496, 40.360],
+    ["M9", 440.496, 43.860],
+    ["M9", 440.496, 47.360],
+    ["M9", 440.496, 50.860],
+    ["M9", 440.496, 54.360],
+    ["M9", 440.496, 90.360],
+    ["M9", 440.496, 93.860],
+    ["M9", 440.496, 97.360],
+    ["M9", 440.496, 100.860],
+    ["M9", 440.496, 104.360],
+    ["M9", 505.296, 40.360],
+    ["M9", 505.296, 43.860],
+    ["M9", 505.296, 47.360],
+    ["M9", 505.296, 50.860],
+    ["M9", 505.296, 54.360],
+    ["M9", 505.296, 90.360],
+    ["M9", 505.296, 93.860],
+    ["M9", 505.296, 97.360],
+    ["M9", 505.296, 100.860],
+    ["M9", 505.296, 104.360],
+    ["M9", 548.496, 40.360],
+    ["M9", 548.496, 43.860],
+    ["M9", 548.496, 47.360],
+    ["M9", 548.496, 50.860],
+    ["M9", 548.496, 54.360],
+    ["M9", 548.496, 90.360],
+    ["M9", 548.496, 93.860],
+    ["M9", 548.496, 97.360],
+    ["M9", 548.496, 100.860],
+    ["M9", 548.496, 104.360]
 ]
 sources.VSS = [
-    ["M9", 26.896, 30.505],
-    ["M9", 26.896, 34.005],
-    ["M9", 26.896, 37.505],
-    ["M9", 26.896, 41.005],
-    ["M9", 26.896, 44.505],
-    ["M9", 26.896, 80.505],
-    ["M9", 26.896, 84.005],
-    ["M9", 26.896, 87.505],
-    ["M9", 26.896, 91.005],
-    ["M9", 26.896, 94.505],
-    ["M9", 70.096, 30.505],
-    ["M9", 70.096, 34.005],
-    ["M9", 70.096, 37.505],
-    ["M9", 70.096, 41.005],
-    ["M9", 70.096, 44.505],
-    ["M9", 70.096, 80.505],
-    ["M9", 70.096, 84.005],
-    ["M9", 70.096, 87.505],
-    ["M9", 70.096, 91.005],
-    ["M9", 70.096, 94.505],
-    ["M9", 113.296, 30.505],
-    ["M9", 113.296, 34.005],
-    ["M9", 113.296, 37.505],
-    ["M9", 113.296, 41.005],
-    ["M9", 113.296, 44.505],
-    ["M9", 113.296, 80.505],
-    ["M9", 113.296, 84.005],
-    ["M9", 113.296, 87.505],
-    ["M9", 113.296, 91.005],
-    ["M9", 113.296, 94.505],
-    ["M9", 178.096, 30.505],
-    ["M9", 178.096, 34.005],
-    ["M9", 178.096, 37.505],
-    ["M9", 178.096, 41.005],
-    ["M9", 178.096, 44.505],
-    ["M9", 178.096, 80.505],
-    ["M9", 178.096, 84.005],
-    ["M9", 178.096, 87.505],
-    ["M9", 178.096, 91.005],
-    ["M9", 178.096, 94.505],
-    ["M9", 221.296, 30.505],
-    ["M9", 221.296, 34.005],
-    ["M9", 221.296, 37.505],
-    ["M9", 221.296, 41.005],
-    ["M9", 221.296, 44.505],
-    ["M9", 221.296, 80.505],
-    ["M9", 221.296, 84.005],
-    ["M9", 221.296, 87.505],
-    ["M9", 221.296, 91.005],
-    ["M9", 221.296, 94.505],
-    ["M9", 264.496, 30.505],
-    ["M9", 264.496, 34.005],
-    ["M9", 264.496, 37.505],
-    ["M9", 264.496, 41.005],
-    ["M9", 264.496, 44.505],
-    ["M9", 264.496, 80.505],
-    ["M9", 264.496, 84.005],
-    ["M9", 264.496, 87.505],
-    ["M9", 264.496, 91.005],
-    ["M9", 264.496, 94.505],
-    ["M9", 329.296, 30.505],
-    ["M9", 329.296, 34.005],
-    ["M9", 329.296, 37.505],
-    ["M9", 329.296, 41.005],
-    ["M9", 329.296, 44.505],
-    ["M9", 329.296, 80.505],
-    ["M9", 329.296, 84.005],
-    ["M9", 329.296, 87.505],
-    ["M9", 329.296, 91.005],
-    ["M9", 329.296, 94.505],
-    ["M9", 372.496, 30.505],
-    ["M9", 372.496, 34.005],
-    ["M9", 372.496, 37.505],
-    ["M9", 372.496, 41.005],
-    ["M9", 372.496, 44.505],
-    ["M9", 372.496, 80.505],
-    ["M9", 372.496, 84.005],
-    ["M9", 372.496, 87.505],
-    ["M9", 372.496, 91.005],
-    ["M9", 372.496, 94.505],
-    ["M9", 415.696, 30.505],
-    ["M9", 415.696, 34.005],
-    ["M9", 415.696, 37.505],
-    ["M9", 415.696, 41.005],
-    ["M9", 415.696, 44.505],
-    ["M9", 415.696, 80.505],
-    ["M9", 415.696, 84.005],
-    ["M9", 415.696, 87.505],
-    ["M9", 415.696, 91.005],
-    ["M9", 415.696, 94.505],
-    ["M9", 458.896, 30.505],
-    ["M9", 458.896, 34.005],
-    ["M9", 458.896, 37.505],
-    ["M9", 458.896, 41.005],
-    ["M9", 458.896, 44.505],
-    ["M9", 458.896, 80.505],
-    ["M9", 458.896, 84.005],
-    ["M9", 458.896, 87.505],
-    ["M9", 458.896, 91.005],
-    ["M9", 458.896, 94.505],
-    ["M9", 523.696, 30.505],
-    ["M9", 523.696, 34.005],
-    ["M9", 523.696, 37.505],
-    ["M9", 523.696, 41.005],
-    ["M9", 523.696, 44.505],
-    ["M9", 523.696, 80.505],
-    ["M9", 523.696, 84.005],
-    ["M9", 523.696, 87.505],
-    ["M9", 523.696, 91.005],
-    ["M9", 523.696, 94.505],
-    ["M9", 566.896, 30.505],
-    ["M9", 566.896, 34.005],
-    ["M9", 566.896, 37.505],
-    ["M9", 566.896, 41.005],
-    ["M9", 566.896, 44.505],
-    ["M9", 566.896, 80.505],
-    ["M9", 566.896, 84.005],
-    ["M9", 566.896, 87.505],
-    ["M9", 566.896, 91.005],
-    ["M9", 566.896, 94.505]
+    ["M9", 26.896, 40.360],
+    ["M9", 26.896, 43.860],
+    ["M9", 26.896, 47.360],
+    ["M9", 26.896, 50.860],
+    ["M9", 26.896, 54.360],
+    ["M9", 26.896, 90.360],
+    ["M9", 26.896, 93.860],
+    ["M9", 26.896, 97.360],
+    ["M9", 26.896, 100.860],
+    ["M9", 26.896, 104.360],
+    ["M9", 70.096, 40.360],
+    ["M9", 70.096, 43.860],
+    ["M9", 70.096, 47.360],
+    ["M9", 70.096, 50.860],
+    ["M9", 70.096, 54.360],
+    ["M9", 70.096, 90.360],
+    ["M9", 70.096, 93.860],
+    ["M9", 70.096, 97.360],
+    ["M9", 70.096, 100.860],
+    ["M9", 70.096, 104.360],
+    ["M9", 113.296, 40.360],
+    ["M9", 113.296, 43.860],
+    ["M9", 113.296, 47.360],
+    ["M9", 113.296, 50.860],
+    ["M9", 113.296, 54.360],
+    ["M9", 113.296, 90.360],
+    ["M9", 113.296, 93.860],
+    ["M9", 113.296, 97.360],
+    ["M9", 113.296, 100.860],
+    ["M9", 113.296, 104.360],
+    ["M9", 178.096, 40.360],
+    ["M9", 178.096, 43.860],
+    ["M9", 178.096, 47.360],
+    ["M9", 178.096, 50.860],
+    ["M9", 178.096, 54.360],
+    ["M9", 178.096, 90.360],
+    ["M9", 178.096, 93.860],
+    ["M9", 178.096, 97.360],
+    ["M9", 178.096, 100.860],
+    ["M9", 178.096, 104.360],
+    ["M9", 221.296, 40.360],
+    ["M9", 221.296, 43.860],
+    ["M9", 221.296, 47.360],
+    ["M9", 221.296, 50.860],
+    ["M9", 221.296, 54.360],
+    ["M9", 221.296, 90.360],
+    ["M9", 221.296, 93.860],
+    ["M9", 221.296, 97.360],
+    ["M9", 221.296, 100.860],
+    ["M9", 221.296, 104.360],
+    ["M9", 264.496, 40.360],
+    ["M9", 264.496, 43.860],
+    ["M9", 264.496, 47.360],
+    ["M9", 264.496, 50.860],
+    ["M9", 264.496, 54.360],
+    ["M9", 264.496, 90.360],
+    ["M9", 264.496, 93.860],
+    ["M9", 264.496, 97.360],
+    ["M9", 264.496, 100.860],
+    ["M9", 264.496, 104.360],
+    ["M9", 329.296, 40.360],
+    ["M9", 329.296, 43.860],
+    ["M9", 329.296, 47.360],
+    ["M9", 329.296, 50.860],
+    ["M9", 329.296, 54.360],
+    ["M9", 329.296, 90.360],
+    ["M9", 329.296, 93.860],
+    ["M9", 329.296, 97.360],
+    ["M9", 329.296, 100.860],
+    ["M9", 329.296, 104.360],
+    ["M9", 372.496, 40.360],
+    ["M9", 372.496, 43.860],
+    ["M9", 372.496, 47.360],
+    ["M9", 372.496, 50.860],
+    ["M9", 372.496, 54.360],
+    ["M9", 372.496, 90.360],
+    ["M9", 372.496, 93.860],
+    ["M9", 372.496, 97.360],
+    ["M9", 372.496, 100.860],
+    ["M9", 372.496, 104.360],
+    ["M9", 415.696, 40.360],
+    ["M9", 415.696, 43.860],
+    ["M9", 415.696, 47.360],
+    ["M9", 415.696, 50.860],
+    ["M9", 415.696, 54.360],
+    ["M9", 415.696, 90.360],
+    ["M9", 415.696, 93.860],
+    ["M9", 415.696, 97.360],
+    ["M9", 415.696, 100.860],
+    ["M9", 415.696, 104.360],
+    ["M9", 458.896, 40.360],
+    ["M9", 458.896, 43.860],
+    ["M9", 458.896, 47.360],
+    ["M9", 458.896, 50.860],
+    ["M9", 458.896, 54.360],
+    ["M9", 458.896, 90.360],
+    ["M9", 458.896, 93.860],
+    ["M9", 458.896, 97.360],
+    ["M9", 458.896, 100.860],
+    ["M9", 458.896, 104.360],
+    ["M9", 523.696, 40.360],
+    ["M9", 523.696, 43.860],
+    ["M9", 523.696, 47.360],
+    ["M9", 523.696, 50.860],
+    ["M9", 523.696, 54.360],
+    ["M9", 523.696, 90.360],
+    ["M9", 523.696, 93.860],
+    ["M9", 523.696, 97.360],
+    ["M9", 523.696, 100.860],
+    ["M9", 523.696, 104.360],
+    ["M9", 566.896, 40.360],
+    ["M9", 566.896, 43.860],
+    ["M9", 566.896, 47.360],
+    ["M9", 566.896, 50.860],
+    ["M9", 566.896, 54.360],
+    ["M9", 566.896, 90.360],
+    ["M9", 566.896, 93.860],
+    ["M9", 566.896, 97.360],
+    ["M9", 566.896, 100.860],
+    ["M9", 566.896, 104.360]
 ]
 
 [[macro]]

@@ -169,18 +169,20 @@ judge scan/chains [expr {[llength $faults] == 0}] \
 set top_level [[$tech findLayer $signal_top_layer] getRoutingLevel]
 set above 0
 set routed 0
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     incr routed
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            set layer [[[$shape getTechVia] getTopLayer] getRoutingLevel]
-        } else {
-            set layer [[$shape getTechLayer] getRoutingLevel]
+    $decoder begin $wire
+    # Opcode 12 ends the wire. Paths, junctions and vias each name a layer.
+    while {[set opcode [$decoder next]] != 12} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr above
+            break
         }
-        if {$layer > $top_level} { incr above; break }
     }
 }
 judge routing/signal [expr {$routed > 0 && $above == 0}] "$above of $routed routed nets above $signal_top_layer"

@@ -33,10 +33,12 @@ proc arrival {pin corner} {
     return [ps [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]]
 }
 
-# Register clock pins, without macros and clock gates.
+# Register clock pins, without macros and clock gates. A fan-in search also returns the top
+# instance itself, whose pins stop OpenSTA when read, so it is left out.
 proc register_pins {cells} {
     set pins {}
     foreach cell $cells {
+        if {[get_full_name $cell] eq ""} continue
         set master [get_property $cell ref_name]
         if {$master in $::macro_masters || [string match ICG* $master]} continue
         set clock [get_pins -quiet -of_objects $cell -filter "is_clock"]
@@ -152,11 +154,16 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
-set top_registers [register_pins [all_registers]]
+set top_registers [register_pins [all_registers -clock core_clk]]
 set pins {}
+# The pins are taken from the database, because OpenSTA crashes on a supply pin, which the
+# final database connects.
+set block [ord::get_db_block]
 foreach copy $copies {
-    foreach pin [get_pins $copy/*] {
-        if {[get_property $pin is_clock] || [llength [get_nets -quiet -of_objects $pin]] == 0} continue
+    foreach iterm [[$block findInst $copy] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin eq "NULL" || [get_property $pin is_clock]} continue
         lappend pins $pin
     }
 }

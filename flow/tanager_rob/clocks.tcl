@@ -73,3 +73,23 @@ proc report_top_clocks {} {
     close $file
     return $misses
 }
+
+# Hold misses at FF by kind of endpoint: macro pins, scan inputs and the rest.
+proc report_hold_census {tag} {
+    set counts {}
+    foreach end [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $end endpoint]
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell ref_name] in $::macro_masters} {
+            set kind "macro [get_property $cell ref_name]"
+        } elseif {[get_name $pin] eq "SI"} {
+            set kind "scan input"
+        } else {
+            set kind "data"
+        }
+        dict incr counts $kind
+    }
+    set file [open $::reports/hold_census$tag.txt w]
+    dict for {kind count} $counts { puts $file "$kind $count" }
+    close $file
+}

@@ -184,8 +184,8 @@ detailed_placement
 foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
 
 # TREE
-# The platform's clock wire estimate is near M2's. The tree is routed on M4 to M7, so CTS
-# takes M5's resistance, a third of it. Only the register feed and fabric_clk are built, so
+# The platform's clock wire estimate is near M2's. Global routing puts the tree mostly on M4 and
+# M5, so CTS takes M5's resistance, a third of it. Only the register feed and fabric_clk are built, so
 # the trunk stays as placed.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
@@ -202,22 +202,14 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # The ungated registers are few and spread over the band, and the tree builder gathers some of
 # them into leaves over 100 um across. Such a leaf buffer gets a copy of itself, on the same
 # input, for each group of its registers within the span, so no level is added.
-set split_span [expr {round($clock_leaf_span * $dbu)}]
-set splits 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
+proc split_driver {net span fanout} {
     set output [$net getFirstOutput]
-    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
-    set sinks [sinks_of $net]
-    if {![llength $sinks] || [lsearch -exact [lmap iterm $sinks { tree_buffer [$iterm getInst] }] 1] >= 0} continue
-    set box [$net getTermBBox]
-    if {[$box dx] + [$box dy] <= $split_span} continue
-    set leaf [$output getInst]
-    set input [[$leaf findITerm A] getNet]
-    set groups [split_group $sinks $split_span [lindex $clock_sink_cluster 0]]
+    set driver [$output getInst]
+    set input [[$driver findITerm A] getNet]
+    set groups [split_group [sinks_of $net] $span $fanout]
     set index 0
     foreach group [lrange $groups 1 end] {
-        set copy [odb::dbInst_create $block [$leaf getMaster] "[$leaf getName]_split[incr index]"]
+        set copy [odb::dbInst_create $::block [$driver getMaster] "[$driver getName]_split[incr index]"]
         set copy_net [new_net "[$net getName]_split$index"]
         [$copy findITerm A] connect $input
         [$copy findITerm Y] connect $copy_net
@@ -227,16 +219,123 @@ foreach net [$block getNets] {
         }
         $copy setLocation {*}[centre $group]
         $copy setPlacementStatus PLACED
-        incr splits
     }
-    $leaf setLocation {*}[centre [lindex $groups 0]]
+    $driver setLocation {*}[centre [lindex $groups 0]]
+    return $index
+}
+
+proc feeds_tree {net} {
+    return [expr {[lsearch -exact [lmap iterm [sinks_of $net] { tree_buffer [$iterm getInst] }] 1] >= 0}]
+}
+
+set split_span [expr {round($clock_leaf_span * $dbu)}]
+set splits 0
+set split_parents {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || ![string match BUF* [[[$output getInst] getMaster] getName]]} continue
+    if {![llength [sinks_of $net]] || [feeds_tree $net]} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] <= $split_span} continue
+    dict set split_parents [[[$output getInst] findITerm A] getNet] 1
+    incr splits [split_driver $net $split_span [lindex $clock_sink_cluster 0]]
 }
 puts "$splits leaf buffers split off"
 
+# The copies hang on the leaf buffer's own input, so a parent can end up with many leaf buffers
+# over a wide area. One ungated parent drove 19 of them over 70 fF and clocked them 40 ps late.
+# A parent of split leaves is split the same way, at twice the span and at most parent_fanout
+# buffers.
+set parent_fanout 8
+set parent_splits 0
+foreach net [dict keys $split_parents] {
+    set output [$net getFirstOutput]
+    if {$output eq "NULL" || [$output getInst] in $trunk_cells || ![tree_buffer [$output getInst]]} continue
+    if {[llength [sinks_of $net]] <= $parent_fanout} continue
+    incr parent_splits [split_driver $net [expr {2 * $split_span}] $parent_fanout]
+}
+puts "$parent_splits parent buffers split off"
+
+# STAGING CHANNELS
+# The staging macros block M1 to M4, so only M6 crosses them sideways, and M6 is full there. A
+# clock net with pins in two channels between the macros was routed round their top edge, and
+# its registers came up to 140 ps late after global routing. The channels are counted from the
+# left, and the rows above and below the macros belong to none.
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $staging_master} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set obstacles [lsort -integer -index 0 $obstacles]
+set channel_low [tcl::mathfunc::min {*}[lmap box $obstacles { lindex $box 2 }]]
+set channel_high [tcl::mathfunc::max {*}[lmap box $obstacles { lindex $box 3 }]]
+set merged {}
+foreach box $obstacles {
+    lassign $box x0 x1
+    if {[llength $merged] && $x0 - [lindex $merged end 1] < 2 * $dbu} {
+        lset merged end 1 [expr {max([lindex $merged end 1], $x1)}]
+    } else {
+        lappend merged [list $x0 $x1]
+    }
+}
+set channel_walls [lmap wall $merged { expr {([lindex $wall 0] + [lindex $wall 1]) / 2} }]
+
+# Channel of a point, counted from the left, or -1 above and below the macros.
+proc channel {x y} {
+    if {$y <= $::channel_low || $y >= $::channel_high} { return -1 }
+    set index 0
+    foreach wall $::channel_walls { if {$x > $wall} { incr index } }
+    return $index
+}
+
+proc iterm_channel {iterm} { return [channel {*}[location $iterm]] }
+
+proc copy_driver {inst name x y} {
+    set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+    $copy setLocation [expr {round($x)}] [expr {round($y)}]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
 # MACRO CLOCKS
-# Each staging macro gets a buffer of its own, fed from the tree a set number of levels above
-# the leaf buffers, at the feed nearest its clock pins. The macros are then clocked a little
-# ahead of the registers, which covers their 50 ps hold on inputs.
+# Each staging macro gets a buffer of its own at its clock pins, fed from the gated tree a set
+# number of levels above the leaf buffers, at the nearest feed that needs no crossing of a
+# macro. The macros are then clocked a little ahead of the registers, which covers their 50 ps
+# hold on inputs. Each feed takes one macro, and the ungated tree none, since three macros on
+# one ungated net slowed its other branches by 30 ps, and the port registers with them. A
+# buffer beside its feed, driving the long wire itself, clocked the macro 80 ps late at FF.
+
+# Kinds of sink below a tree buffer, gate or register or both.
+proc cone_kinds {inst} {
+    set kinds {}
+    set nets [list [[$inst getFirstOutput] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [sinks_of $net] {
+                set sink [$iterm getInst]
+                set master [[$sink getMaster] getName]
+                if {[string match ICG* $master]} {
+                    dict set kinds gate 1
+                } elseif {[tree_buffer $sink]} {
+                    set output [$sink getFirstOutput]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                } else {
+                    dict set kinds register 1
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict keys $kinds]
+}
+
 set parent {}
 set leaves {}
 set nets [list $register_net]
@@ -266,20 +365,28 @@ foreach leaf $leaves {
     }
     dict set feeds $inst 1
 }
-set feeds [dict keys $feeds]
-puts "[llength $leaves] leaf buffers, [llength $feeds] feeds for the macros"
+set feeds [lmap feed [dict keys $feeds] { if {"gate" ni [cone_kinds $feed]} continue; set feed }]
+puts "[llength $leaves] leaf buffers, [llength $feeds] gated feeds for the macros"
 
+set used {}
 dict for {macro iterms} $macro_pins {
     lassign [centre $iterms] x y
+    set side [channel $x $y]
     set best ""
     foreach feed $feeds {
+        if {[dict exists $used $feed]} continue
         lassign [location [$feed getFirstOutput]] feed_x feed_y
+        set feed_side [channel $feed_x $feed_y]
         set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        set crossing [expr {$feed_side >= 0 && $feed_side != $side}]
+        if {$best eq "" || $crossing < $best_crossing || ($crossing == $best_crossing && $distance < $best_distance)} {
             set best $feed
             set best_distance $distance
+            set best_crossing $crossing
         }
     }
+    if {$best eq ""} { fail "no gated clock feed left for [$macro getName]" }
+    dict set used $best 1
     set name "clkmacro_[string map {/ _ \\ {} [ {} ] {} . _} [$macro getName]]"
     set net [clock_buffer $name $macro_clock_buffer [[$best getFirstOutput] getNet] \
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -287,6 +394,48 @@ dict for {macro iterms} $macro_pins {
     puts [format "%s on %s, %.1f um away" [$macro getName] [[[$best getFirstOutput] getNet] getName] \
         [expr {double($best_distance) / $dbu}]]
 }
+
+# CHANNEL COPIES
+# A clock net with pins in more than one channel keeps its driver's channel, and every other
+# channel gets a copy of the driver on the same input net, at the channel's mouth that faces
+# the input's driver.
+set mouth_clearance [expr {round(([lindex $macro_halo 1] + 0.6) * $dbu)}]
+set side_copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    if {$driver in $trunk_cells || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} continue
+    set groups {}
+    foreach iterm [sinks_of $net] { dict lappend groups [iterm_channel $iterm] $iterm }
+    set home [iterm_channel $output]
+    set channels [lsort -unique [lmap key [concat [dict keys $groups] $home] { if {$key < 0} continue; set key }]]
+    if {[llength $channels] < 2} continue
+    set input [lindex [lmap iterm [$driver getITerms] { if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} { set iterm } else continue }] 0]
+    set feed [[$input getNet] getFirstOutput]
+    set feed_y [expr {$feed eq "NULL" ? $channel_high : [lindex [location $feed] 1]}]
+    set keep $home
+    if {![dict exists $groups $keep]} { set keep [lindex [dict keys $groups] 0] }
+    set index 0
+    dict for {side iterms} $groups {
+        if {$side == $keep} continue
+        lassign [centre $iterms] x y
+        if {$side >= 0} {
+            set y [expr {abs($feed_y - $channel_low) < abs($feed_y - $channel_high) ?
+                $channel_low - $mouth_clearance : $channel_high + $mouth_clearance}]
+        }
+        set copy [copy_driver $driver "[$driver getName]_side[incr index]" $x $y]
+        set copy_net [new_net "[$net getName]_side$index"]
+        [$copy getFirstOutput] connect $copy_net
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr side_copies
+    }
+}
+puts "$side_copies clock drivers copied into other staging channels"
 detailed_placement
 
 # CONSTRAINTS
@@ -338,30 +487,6 @@ proc balance {label measure first second} {
 # register lags the ungated ones by the gate's delay. The subtree that reaches only ungated
 # registers is delayed at its root. Scan chains run between both kinds, so this decides most
 # of the hold repair.
-proc cone_kinds {inst} {
-    set kinds {}
-    set nets [list [[$inst getFirstOutput] getNet]]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [sinks_of $net] {
-                set sink [$iterm getInst]
-                set master [[$sink getMaster] getName]
-                if {[string match ICG* $master]} {
-                    dict set kinds gate 1
-                } elseif {[tree_buffer $sink]} {
-                    set output [$sink getFirstOutput]
-                    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
-                } else {
-                    dict set kinds register 1
-                }
-            }
-        }
-        set nets $next
-    }
-    return [dict keys $kinds]
-}
-
 set ungated_root ""
 set gated_root ""
 foreach iterm [sinks_of $register_net] {
@@ -401,6 +526,78 @@ set file [open $reports/gated.txt w]
 dict for {corner offset} $offsets { puts $file [format "%s gated registers %+.1f ps from the ungated ones" $corner $offset] }
 close $file
 
+# PORT BRANCHES
+# The registers on port paths must stay near the mean at every corner (port_skew_limit), so a
+# clock driver of such a register is padded once it is port_margin early, where other drivers
+# wait for early_limit.
+proc clock_drivers {} {
+    set drivers {}
+    foreach pin [dict get [pins_by_clock [register_clock_pins]] $::clock_port] {
+        set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver ne ""} { dict lappend drivers [get_cells -of_objects $driver] $pin }
+    }
+    return $drivers
+}
+
+# The registers' mean at SS, and each clock driver's.
+proc driver_means {} {
+    set all_times {}
+    set means {}
+    dict for {driver pins} [clock_drivers] {
+        set times [dict values [clock_arrivals $pins SS]]
+        lappend all_times {*}$times
+        dict set means $driver [mean $times]
+    }
+    return [list [mean $all_times] $means]
+}
+
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
+set port_drivers {}
+foreach pin [dict get [pins_by_clock [top_port_register_pins]] $clock_port] {
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver ne ""} { dict set port_drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+}
+
+# EARLY BRANCHES
+# Gates and leaf buffers that carry few registers come out early, and the scan path from such a
+# register to its late neighbour needs hold buffers. Each clock driver whose registers arrive
+# more than early_limit before the mean at SS gets delay cells, about as many as bring it to the
+# mean. They go ahead of its clock input when it drives registers alone, and ahead of those
+# registers when it feeds the tree too, because padding such a buffer at its input made its
+# whole subtree 40 ps late. The cell next to the registers then takes the driver's size, since
+# a delay cell drove 16 registers at 67 ps of slew.
+set drivers [clock_drivers]
+lassign [driver_means] target means
+set padded 0
+set pads 0
+dict for {driver driver_mean} $means {
+    set short [expr {$target - $driver_mean}]
+    set limit [expr {[dict exists $port_drivers [get_full_name $driver]] ? $port_margin : $early_limit}]
+    if {$short <= $limit} continue
+    set inst [sta::sta_to_db_inst $driver]
+    set loads [dict get $drivers $driver]
+    set last_cell $early_cell
+    if {[llength [sinks_of [[$inst getFirstOutput] getNet]]] == [llength $loads]} {
+        set loads [sta::find_pin [[clock_input $inst] getName]]
+    } else {
+        set last_cell [[$inst getMaster] getName]
+    }
+    lassign [location [sta::sta_to_db_pin [lindex $loads 0]]] x y
+    set count [expr {int(round($short / $early_step))}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set name clock_pad_[incr pads]
+        insert_buffer -buffer_cell [expr {$index == $count ? $last_cell : $early_cell}] -load_pins $loads \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name $name -net_name ${name}_clk
+    }
+    incr padded
+}
+estimate_parasitics -placement
+puts "$padded clock drivers padded with $pads delay cells"
+
 # PARTITION INSERTION
 # The partitions' registers are clocked one partition insertion delay after their pins. The
 # trunk or the register feed gets delay cells until the partitions' mean lands on the top's.
@@ -432,6 +629,7 @@ set offsets [balance partition trunk_offsets [$block findInst clock_trunk_root] 
 detailed_placement
 estimate_parasitics -placement
 report_corners _before_repair
+report_hold_census _before_repair
 
 # REPAIR
 # The gate clones share their enable nets, so those are buffered first. Then setup at SS and

@@ -4,23 +4,29 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/tanager_rob/clocks.tcl
 load_stage $out/9_cts.odb
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 
 # ROUTE
-# Signals stay on M2 to M7, so the M8 and M9 mesh carries power alone.
+# Signals and clocks stay on M2 to M7, so the M8 and M9 mesh carries power alone. Clocks held to
+# M4 and above took detours of ten times their length around the crowded M4 and M6 of the
+# band, and one gated branch came 160 ps late.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners _before_repair
 
 # REPAIR
-# With global-route parasitics, setup at SS and hold at FF, routed again incrementally.
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_incremental.rpt
+# With global-route parasitics, setup at SS and hold at FF, routed again incrementally. The
+# legalized repairs move registers, whose rerouted clock wires move their arrivals, so a second
+# round repairs on the new route.
+foreach round {1 2} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair$round.rpt
+    estimate_parasitics -global_routing
+}
 tee -variable log [list check_placement -verbose]
 if {[regexp {\[(WARNING|ERROR) DPL-} $log]} { fail "placement is not legal" }
 

@@ -33,10 +33,10 @@ proc macro_lib {name} {
 set core_margin 1.296                   ;# on the 0.432 um grid of M5 tracks and sites
 set partition_channel 4.32
 set partition_gap 1.08                  ;# from the partitions' top edge to the band's first row
-set band_height 45.36                   ;# 168 rows; 42.12 overflowed M6 across the staging macros
+set band_height 64.8                    ;# 240 rows; 45.36 and 54.0 overflowed M2, M4 and M6 around the staging macros
 set macro_halo {1.08 1.08}              ;# x y
 set staging_master fakeregfile_128x64
-set staging_channel 8.1                 ;# between the pins of a facing pair
+set staging_channel 10.8                ;# between the pins of a facing pair
 set staging_gap 0.54                    ;# between the backs of the two pairs
 
 # Column of a staging macro, taken from its instance path.
@@ -81,14 +81,18 @@ set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer M5
 set clock_sink_cluster {16 20}          ;# registers a leaf buffer, diameter in um
 set clock_leaf_span 40.0                ;# um, width plus height of one leaf buffer's registers
-set clock_gate_cluster {20 40}          ;# the same for the clock gates
+set clock_gate_cluster {10 20}          ;# the same for the clock gates
 set clock_gate_cell ICGx4_ASAP7_75t_R
 set clock_gate_span 20.0                ;# um, width plus height of one gate's registers
-set clock_gate_fanout 24                ;# registers on one gate
-set gate_balance_cell BUFx4_ASAP7_75t_L
+set clock_gate_fanout 20                ;# registers on one gate; 32 gave 73 ps of slew at TT
+set gate_balance_cell BUFx2_ASAP7_75t_L ;# BUFx4 steps of 24 ps at SS left the gated registers 11 ps early
 set gate_tolerance 5.0                  ;# ps, gated registers against ungated, at SS and FF
+set early_cell BUFx2_ASAP7_75t_L
+set early_step 17.0                     ;# ps at SS, one early_cell in the tree
+set early_limit 20.0                    ;# ps before the mean at SS, beyond which a branch is padded
+set port_margin 12.0                    ;# ps before the mean at SS, beyond which a port register's branch is padded
 set macro_clock_buffer BUFx4_ASAP7_75t_L
-set macro_clock_level 1                 ;# above the leaf buffers
+set macro_clock_level 2                 ;# above the leaf buffers
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_repeat 80.0                   ;# um, longest trunk wire between buffers
 set trunk_delay_cell BUFx2_ASAP7_75t_L
@@ -97,7 +101,6 @@ set clock_slew_limit 60                 ;# ps at registers, TT
 set port_skew_limit 30                  ;# ps from the mean, at every corner
 
 # ROUTING STAGES
-set clock_min_layer M4
-set route_adjustment 0.25               ;# M2 to M7, global route
+set route_adjustment 0.2                ;# M2 to M7, global route
 set route_threads 8                     ;# detailed route, when the machine has room
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
