@@ -112,7 +112,8 @@ step_flat-timing = $(MAKE) flat-timing CHECK_STAGE=final
 step_flat-refusal = $(MAKE) flat-timing-broken CHECK_STAGE=final
 step_targets-rob_vault = $(MAKE) -o build/rob_vault/8_dpl.odb -o build/rob_vault/final.odb \
 	check-targets-rob_vault check-routing-rob_vault check-routing-bad-rob_vault
-step_targets-tanager_rob = $(call require_final,tanager_rob) && $(MAKE) -o build/tanager_rob/final.odb check-targets-top
+step_targets-tanager_rob = $(call require_final,tanager_rob) && $(MAKE) -o build/tanager_rob/final.odb \
+	check-targets-top check-targets-top-bad check-targets-top-bad-routing
 
 signoff:
 	@mkdir -p $(RELEASE_DIR)/steps && rm -f $(RELEASE_DIR)/steps/*

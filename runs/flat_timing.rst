@@ -158,10 +158,52 @@ Findings
   slot select in u_vault3). The 470 ps input budget leaves almost nothing on this path, and a
   revised budget should start from it.
 
+Routed run
+----------
+
+On both final databases (rob_vault-final-1 and tanager_rob-final-1, each with its own SPEF),
+``make flat-timing`` took about six minutes. Slack in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS
+   * - SS
+     - func
+     - +0.8
+     - -6.1
+     - -7.0
+   * - SS
+     - scan_shift
+     - +779.8
+     - +3.9
+     - 0
+   * - FF
+     - func
+     - +250.3
+     - -11.2
+     - -11.2
+   * - FF
+     - scan_shift
+     - +981.7
+     - +7.7
+     - 0
+
+Every partition port group now has positive slack at both corners. The tightest are the vault
+inputs at SS (+12.6 ps setup, vault inputs of u_vault1), the partition-to-top bus in hold
+(+10.7 ps at SS, +11.3 ps at FF, u_vault2) and the scan inputs at FF (+4.8 ps hold). The
+misses lie inside the top. At FF it is the scan path from write_data[27] to write_data[37],
+as in the top's own report. At SS it is scan_in[48] to lane 0's input_data[48], which the top's
+sign-off puts at -0.2 ps. Flat, the SDC's input delays count from a mean clock arrival that
+includes the partitions' registers, which moves this port path by about 6 ps.
+
 Not checked
 -----------
 
-- The routed top. The figures above must be taken again on its final database and SPEF.
 - A separate extraction for each corner, which neither flow writes.
 - The top's SDC counts its port delays from the mean clock arrival of every register it sees.
   Flat, that includes the partitions' registers, so the reference differs a little from that of

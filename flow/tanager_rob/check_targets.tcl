@@ -41,6 +41,16 @@ if {$fault eq "channel"} {
     lassign [$inst getLocation] x y
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + 6 * $dbu}] $y
+} elseif {$fault eq "routing"} {
+    # A net with one wire on M8, which the routing check must refuse
+    set net [odb::dbNet_create $block routing_fault]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer M8] ROUTED
+    set box [$block getCoreArea]
+    $encoder addPoint [$box xMin] [$box yMin]
+    $encoder addPoint [expr {[$box xMin] + 2000}] [$box yMin]
+    $encoder end
 } elseif {$fault ne ""} {
     puts "FAIL: unknown fault $fault"
     exit 1

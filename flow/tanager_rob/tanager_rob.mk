@@ -89,7 +89,7 @@ build/tanager_rob/final.gds: build/tanager_rob/final.odb ; @test -f $@
 
 # TOP TARGETS
 .PHONY: tanager_rob-abstract tanager_rob-picture tanager_rob-final tanager_rob-clock-skew tanager_rob-bumps \
-	check-targets-top check-targets-top-bad signoff-tanager_rob
+	check-targets-top check-targets-top-bad check-targets-top-bad-routing signoff-tanager_rob
 tanager_rob-abstract: $(ABSTRACT_DIR)/rob_vault.lef $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/rob_vault_$(corner).lib) ; @:
 tanager_rob-grt: build/tanager_rob/10_grt.odb ; @:
 tanager_rob-route: build/tanager_rob/11_route.odb ; @:
@@ -126,6 +126,18 @@ check-targets-top-bad: build/tanager_rob/final.odb $(TARGETS_TOP)
 		echo "the targets check refused the wide channel, as it must:"; grep '^FAIL' build/tanager_rob/bad/targets.txt; \
 	else \
 		cat build/tanager_rob/bad/targets.txt; echo "the targets check failed for another reason"; exit 1; \
+	fi
+
+# The same on a database with one net routed on M8, which the routing check must refuse.
+check-targets-top-bad-routing: build/tanager_rob/final.odb $(TARGETS_TOP)
+	@mkdir -p build/tanager_rob/bad
+	@if TARGET_DB=$< TARGET_FAULT=routing $(OPENROAD) flow/tanager_rob/check_targets.tcl \
+		> build/tanager_rob/bad/routing.txt 2>&1; then \
+		cat build/tanager_rob/bad/routing.txt; echo "the targets check passed a wire on M8"; exit 1; \
+	elif grep -q '^FAIL routing/signal' build/tanager_rob/bad/routing.txt; then \
+		echo "the targets check refused the wire on M8, as it must:"; grep '^FAIL' build/tanager_rob/bad/routing.txt; \
+	else \
+		cat build/tanager_rob/bad/routing.txt; echo "the targets check failed for another reason"; exit 1; \
 	fi
 
 signoff-tanager_rob: build/tanager_rob/final.odb build/tanager_rob/final.gds

@@ -6,36 +6,52 @@ one 256-bit response port, and hands freed tags back to the links. It is built i
 850 MHz at the slow corner (SS, 0.63 V, 100 C) as four placements of one hardened vault
 partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 
-![tanager_rob placed: four rob_vault partitions on the bottom edge, the band with the staging macros above](runs/tanager_rob_place.png)
+![tanager_rob routed: four rob_vault partitions on the bottom edge, the band with the staging macros above](runs/tanager_rob_route.png)
 
 ## Targets and results
 
-Figures name the run that made them; runs/runs.csv has every judged run, and bench figures
-come from `signoff run signoff/tanager_rob.toml --only lock,design,bench` at commit adfb7d4.
-The design is **not signed off**. The partition is routed on the committed RTL and passes every
-sign-off check but the bench's tagstall run; the top has not been routed on its current RTL.
+Figures name the run that made them; runs/runs.csv has every judged run. Function figures come
+from sign-off's function checks at commit 1219213, where the RTL was frozen.
+
+The design is **not signed off**. rob_vault gives SIGNOFF PASS (runs/rob_vault_signoff.rst).
+The top is routed to GDS with setup met at SS, and its sign-off fails on hold at 4 endpoints,
+on slew at 191 pins and on IR drop (runs/tanager_rob_route.rst). These stand in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Head latency, ordered head to port | at most 14 cycles | 11 | bench `+test=latency` |
 | Vault throughput, two vaults at full rate | 108.8 Gb/s | 108.8 | bench `+test=workload` |
 | Port throughput | 217.6 Gb/s | 217.6 | bench `+test=workload` |
-| Vault at full rate beside light traffic | 108.8 Gb/s | **108.65** (open) | bench `+test=tagstall` |
-| Setup at SS, rob_vault placed | WNS no worse than -59 ps | worst slack +102.5 ps, TNS 0 | rob_vault-place-5 |
-| Setup at SS, tanager_rob placed | WNS no worse than -59 ps | worst slack +11.6 ps, TNS 0 | tanager_rob-place-6 |
-| rob_vault routed, SS and FF | clean | +69.6 ps setup at SS, +7.5 ps hold at FF, 0 DRC | rob_vault-final-1 |
-| Partition starting utilization | 56% | 56.1% (59.3% placed) | rob_vault-place-5 |
-| Partition outline | twice as wide as tall | 141.10 x 70.47 um core | rob_vault-place-5 |
-| Channels between partitions | at most 10 um | 4.48 um | tanager_rob-place-6 |
-| Partition size | about 20,000 cells | 17,602 logic cells, 24,345 in all | rob_vault-place-5 synthesis |
-| Top size | about 13,000 cells | **45,261** (42,455 without buffers) | tanager_rob-place-6 synthesis |
-| SLVT share | at most 25% of cells | 0% | rob_vault-place-5, tanager_rob-place-6 |
-| Scan chains | under 500 flops, one clock | 320 (rob_vault), at most 405 (top) | `make scan-sim-*`, tanager_rob-place-6 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.83% partition, top not measured | sign-off of rob_vault-final-1 |
-| Flat setup and hold, SS and FF | clean | estimates on placed layouts only | `make flat-timing` |
-| Sign-off | SIGNOFF PASS on both levels | not reached | |
+| Vault at full rate beside light traffic | 108.8 Gb/s | 108.8; **108.73 to 108.75 with seeds 24, 26, 27** (open) | bench `+test=tagstall`, seed sweep (doc/spec.rst, Verification) |
+| Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at 1219213 |
+| Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at 1219213 |
+| rob_vault setup SS, hold FF | no miss | +69.6 ps, +7.5 ps | rob_vault-final-1 |
+| tanager_rob setup SS, hold FF | no miss | +0.8 ps, **-11.2 ps** at 4 endpoints | tanager_rob-final-1 |
+| Flat setup SS, hold SS and FF, func | no miss | +0.8 ps, **-6.1 ps**, **-11.2 ps**; every partition port group positive | `make flat-timing` on both final databases |
+| Flat scan_shift, SS and FF | no miss | setup +779.8 ps, hold +3.9 and +7.7 ps | `make flat-timing` |
+| Port skew, core_clk, SS | at most 58.8 ps | 14.0 (rob_vault), 50.7 (tanager_rob) | both final runs |
+| Static IR drop | 1.0% partition, 2.0% top | 0.61% VDD, 0.83% VSS; **11.2% VDD, 9.2% VSS** | rob_vault-final-1, tanager_rob-final-1 |
+| Power, workload at TT | | 62.1 mW a partition, 289.3 mW in all | both final runs |
+| DRC, LVS | clean | 0 and clean at both levels (top deck on 177 of 885 windows) | both final runs |
+| Partition utilization, outline | 56%, twice as wide as tall | 55.9% at the floorplan; core 141.26 x 70.74 um, die 143.42 x 72.90 um | rob_vault-final-1 |
+| Top outline | | core 586.66 x 142.02 um, die 589.25 x 144.72 um | tanager_rob-final-1 |
+| Channels between partitions | at most 10 um | 4.32 um | `make check-targets-top` |
+| Partition size | about 20,000 cells | 17,602 logic cells, 24,345 in all | rob_vault synthesis |
+| Top size | ceiling 39,000 cells | 37,896 without buffers and ties, 40,246 in all | tanager_rob synthesis at 6597b2a |
+| SLVT share | at most 25% of cells | 0.1% (rob_vault), 0.0% (tanager_rob) | `make check-routing-rob_vault`, `make check-targets-top` |
+| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top, 41 own of 154 to 377 | `make scan-sim-tanager_rob` on the final netlists |
+| Routing layers | M2 to M6 partition, M2 to M7 top, M8 and M9 power | met | both targets checks |
+| Sign-off | SIGNOFF PASS on both levels | rob_vault PASS, tanager_rob FAIL | runs/rob_vault_signoff.rst, runs/tanager_rob_route.rst |
 
-Open items are listed in signoff/pending with their figures.
+The top's final database was built before a change of comments in its clock tree and settings
+scripts, so `make` lays it out again from synthesis.
+
+## RTL freeze
+
+The RTL is frozen at commit 1219213. An RTL change from then on needs a reason from a report, a
+review or a failing test, named in its commit. The first such reason is open: tagstall with
+seeds 24, 26 and 27 (doc/spec.rst, Verification, gives the cause and a change that cleared it
+in a copy that was not laid out).
 
 ## Tools
 
@@ -55,8 +71,11 @@ detailed placement with its targets and flow fault checks, and early sign-off of
 partition and the top's synthesized netlist. It prints `check: N passed, N failed`.
 
 Other targets: `make rob_vault-dpl` and `make tanager_rob-dpl` (flow to detailed placement),
-`make model` (Murphi models), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
-`make xprop`, `make flat-timing`. build/ holds every result; a stage reruns when the content of
+`make rob_vault-final` and `make tanager_rob-final` (to GDS), `make signoff` (both levels to
+GDS, sign-off's full run on each and the own checks), `make handoff` (GDS, LEF, Liberty,
+netlist, SPEF and SDC of both levels), `make model` (Murphi models), `make scan-sim-rob_vault`,
+`make scan-sim-tanager_rob`, `make xprop`, `make flat-timing` (these four read the final
+databases, or the stage that CHECK_STAGE names). build/ holds every result; a stage reruns when the content of
 its inputs changes.
 
 ## Contents
@@ -64,7 +83,7 @@ its inputs changes.
 | Folder | Contents |
 |---|---|
 | rtl/ | RTL, one module per file; rtl/models/ has the SRAM simulation models |
-| tb/ | the top-level testbench and tb/pending |
+| tb/ | the top-level testbench |
 | model/ | Murphi models and the transaction-level reference model |
 | constraints/ | SDC for each level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and flow/flow.mk |
