@@ -443,8 +443,9 @@ most 10 um. A strip of eight rows under the partitions holds only the vault port
 because every switching port needs a buffer and the vault ports otherwise meet only partition
 pins. The band above was planned at about 42 um, set by the 33.6 um staging macros. A trial
 global route at 42.12 um overflowed by 1,595, all of it in the column of staging bank 0 and
-mostly on M6 across the macros, so the band is 45.36 um (168 rows), which routes without
-overflow. The staging
+mostly on M6 across the macros. At 45.36 um and 54.0 um, M2, M4 and M6 still overflowed around
+the staging macros, so the band is 64.8 um (240 rows), which routes without overflow. The top's
+die is 589.25 by 144.72 um (tanager_rob-final-1). The staging
 macros stand at the band's center in two facing pairs, with response_port and the rsp_* pins
 above them on the top edge. response_merge lies between the macros and the partition buses, and
 each input FIFO sits above its partition's out pins. tag_return sits beside its pins, and
@@ -471,6 +472,12 @@ Power
 
 The two drops add, so the 3% of the specification is split between the levels. We assume power
 bumps on M9 every 50 um for each rail. Each macro counts 1.5 mW, an estimate.
+
+The partition drops 0.61% on VDD and 0.83% on VSS with its M6 straps as ideal supplies
+(rob_vault-final-1). At the top, fed from the bumps, the same layout drops 11.2% on VDD and
+9.2% on VSS at 289 mW, worst at the partitions' centers (tanager_rob-final-1). The partitions
+draw 62 mW each through the M7 straps at 10.8 um, and the M8 and M9 mesh at 21.6 um is not
+sized for that yet. This is open, and the grid over the partitions is the next power work.
 
 Scan and clock gating
 ---------------------
