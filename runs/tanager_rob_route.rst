@@ -103,6 +103,15 @@ constrained, exceptions and levels passed.
      - Not judged here: the goals need the bench figures of the same run, and runs/signoff.csv
        has no row for the top yet
 
+With the misses above as rows in signoff/pending, one run of every check but drc, with the
+figures recorded, took 19 minutes on 8 threads at commit 53e1719::
+
+    signoff run signoff/tanager_rob.toml -j 8 --record --only (every check but drc)
+    SIGNOFF PARTIAL tanager_rob (not signed off): 25 passed; open: ir, slack, electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+Its goals passed (108.8 Gb/s a vault, 217.6 Gb/s at the port, head latency 11 cycles).
+
 Open
 ----
 
