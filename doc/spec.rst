@@ -273,9 +273,11 @@ writes it. The head response is read as its beats arrive, because waiting for al
 of a 128-byte response would take three cycles more.
 
 Write arbitration takes one beat per cycle from the four partitions in round robin, and may
-grant one lane on consecutive cycles. Two holds, both made from registers, come first. The lane
-of the response under the staging read pointer goes first when it holds that response's next
-beat, and a beat that has waited 15 cycles goes next, so no lane waits without bound. After
+grant one lane on consecutive cycles. Two holds come first. The lane of the response under the
+staging read pointer goes first when it holds that response's next beat, including the beat
+after one granted in the same cycle unless that beat was the response's last. A beat that has
+waited 15 cycles goes next, so no lane waits without bound, except that the port's lane keeps
+its hold. The granted beat's last flag puts the lane FIFO's read mux on the grant loop. After
 the holds, a streaming lane (Stream length) goes first in every cycle in which it was not
 granted, which gives a vault at full rate its beat every other cycle while lightly loaded
 vaults burst beside it. A response's first beat can be written only when a header FIFO entry
@@ -596,27 +598,28 @@ in all twelve runs:
   The second is a real clock-crossing hazard, since the fabric would sample a changing bus, but
   zero-delay simulation cannot show it. No bench run catches either.
 
-Seeds 1 to 40 of every seeded run were also run outside the configuration. All pass except
-tagstall with seeds 24, 26 and 27, where the vault at full rate frees slots at 108.73 to
-108.75 Gb/s. There, all four partitions send at once, and the port's head response, written
-one beat every other cycle beside the streaming vault, holds the port. The vault's tag loop
-then takes 28 to 31 cycles against its budget of 27 (Tag credit loop), and its readout stops
-for 3 to 4 cycles. This is an open miss against the vault rate.
+Seeds 1 to 40 of every seeded run were also run outside the configuration. At the RTL freeze
+all passed except tagstall with seeds 24, 26 and 27, where the vault at full rate freed slots
+at 108.73 to 108.75 Gb/s. There, all four partitions send at once, and the port's head
+response, written one beat every other cycle beside the streaming vault, held the port. The
+vault's tag loop then took 28 to 31 cycles against its budget of 27 (Tag credit loop), and its
+readout stopped for 3 to 4 cycles.
 
-A trace of seed 27 found the cause in the write arbitration. A lane granted in one cycle offers
-its next beat as the first of a response, so the port hold lets go after every grant, and the
-port's head response gets one beat every other cycle while its later beats already wait in the
-lane. Staging waits reached 21 cycles. Holding the port's lane after a grant until the
-response's last beat, with the 15-cycle hold exempting that lane, lost no readout cycle over
-seeds 1 to 40 and passed every other run with seeds 1 to 40, in a scratch copy that was not
-laid out (38,352 top cells). It puts the lane FIFO's last flag on the grant loop. Two smaller
-effects stay: when a partition's tag credits run out, its unordered candidate search restarts
-a cycle late, and bursts in which all four vaults send at once still lose 18 cycles over seeds
-41 to 500, none below the rate bar.
+A trace of seed 27 found the cause in the write arbitration. A lane granted in one cycle
+offered its next beat as the first of a response, so the port hold let go after every grant,
+and the port's head response got one beat every other cycle while its later beats already
+waited in the lane. Staging waits reached 21 cycles. The port hold now covers the beat after a
+grant until the response's last beat, and the 15-cycle hold leaves the port's lane alone. With
+that change (the first after the freeze, 38,352 top cells without buffers and ties), a bench
+build with readout monitors added passed tagstall with every seed from 1 to 500 and every
+seeded run with seeds 1 to 40, and the configured runs keep their figures. Two smaller effects stay: when a partition's tag credits
+run out, its unordered candidate search restarts a cycle late, and bursts in which all four
+vaults send at once still lose 18 readout cycles over seeds 41 to 500, none below the rate bar.
 
 RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit 1219213 for the first full layout of both levels. From then on an
 RTL change needs a reason from a report, a review or a failing test, named in its commit. The
-tagstall seeds above are the first such reason.
+tagstall seeds above were the first such reason, and the write arbitration change above the
+first such change.

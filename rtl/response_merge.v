@@ -99,10 +99,12 @@ module response_merge (
   // Two holds come first. When the lane of the response under the staging
   // read pointer holds that response's next beat, that beat goes ahead,
   // because staging is read in order and the port would otherwise wait for
-  // it. While a beat has waited fifteen cycles, the other lanes hold back,
-  // except for that response. Both holds come from registers, and a lane that
-  // causes one always offers, so they add nothing to the late inputs of the
-  // grant loop.
+  // it. The hold also covers the beat after one granted in this cycle,
+  // unless the granted beat was the response's last. Without that, a
+  // streaming lane took every other cycle from the port's response and the
+  // port stood idle in between. While a beat has waited fifteen cycles, the
+  // other lanes hold back, except for the port's lane while it holds. The
+  // granted beat's last flag puts the lane's FIFO read mux on the grant loop.
   //
   // After the holds, a streaming lane that was not granted in this cycle goes
   // first. That gives a vault at full rate its beat every other cycle while
@@ -112,9 +114,9 @@ module response_merge (
   reg  [3:0] last_grant;            // one-hot
   wire [3:0] port_lane;
   wire       header_empty;
-  wire [3:0] port_busy = port_lane & ~offer_first & stored;
+  wire [3:0] port_busy = port_lane & stored & offer & (~offer_first | (grant & ~beat_last));
   wire [3:0] held_back = (~port_busy & {4{|port_busy}})
-                       | (~behind & {4{|behind}} & (offer_first | ~port_lane));
+                       | (~behind & {4{|behind}} & ~port_busy);
   wire [3:0] eligible  = offer & ~held_back & (~offer_first | {4{header_room}});
   wire [3:0] streamed  = eligible & streaming & ~grant;
   wire [3:0] pool      = |streamed ? streamed : eligible;
