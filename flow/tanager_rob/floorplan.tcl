@@ -298,4 +298,10 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $missing]} { fail "[llength $missing] ports have no place, first [lrange $missing 0 4]" }
 
+# TEST MODE BUFFER
+# buffer_ports leaves out an input held by case analysis, and test_mode is held in both modes, so
+# its port gets its buffer here.
+insert_buffer -buffer_cell $port_buffer -net [get_nets test_mode] \
+    -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 write_db $out/2_floorplan.odb

@@ -5,6 +5,13 @@ source flow/corners.tcl
 source flow/tanager_rob/clocks.tcl
 load_stage $out/9_cts.odb
 
+# TEST MODE
+# Both modes hold test_mode, and repair_design leaves a held net alone, so the clock gate copies
+# of the tree stage would keep their test enables on one long net. Freed and cut from timing
+# here, the net gets its buffers with the rest.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
+
 # ROUTE
 # Signals and clocks stay on M2 to M7, so the M8 and M9 mesh carries power alone. Clocks held to
 # M4 and above took detours of ten times their length around the crowded M4 and M6 of the

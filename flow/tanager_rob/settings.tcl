@@ -56,8 +56,18 @@ set strap_pitch 5.4
 set strap_offset 0.3                    ;# M5, from the core's left edge
 set strap_width 0.12
 set strap_spacing 0.072
-set upper_pitch 10.8                    ;# M7 straps
-set mesh_pitch 21.6                     ;# M8 and M9
+set upper_width 0.544                   ;# M7, the widest the kit allows
+set upper_spacing 0.1
+set upper_pitch 1.62                    ;# leaves four M7 tracks a pair for signals
+set upper_offset 0.5
+set m8_width 1.8                        ;# under the deck's 2.0 um limit
+set m8_spacing 1.0                      ;# the deck's spacing from 1.0 um wide
+set m8_pitch 5.6
+set m8_offset 1.0
+set m9_width 1.8
+set m9_spacing 1.0
+set m9_pitch 5.6
+set m9_offset 1.0
 
 # SCAN
 set scan_chains {core_clk {48 87} fabric_clk {88 88}}
@@ -72,6 +82,7 @@ set setup_margin 0
 # BUMPS
 set bump_pitch 50.0                     ;# um, each rail
 set bump_pad 16.0
+set bump_offset 12.5                    ;# um, VDD column from the die's centre along x
 set bump_points {-7.0 -3.5 0.0 3.5 7.0} ;# along the strap, from the pad's centre
 
 # CLOCK TREE
@@ -104,3 +115,7 @@ set port_skew_limit 30                  ;# ps from the mean, at every corner
 set route_adjustment 0.2                ;# M2 to M7, global route
 set route_threads 8                     ;# detailed route, when the machine has room
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# DROP ESTIMATE
+set partition_power 62.1e-3             ;# W, rob_vault at TT on the workload (rob_vault-final-1)
+set macro_power 1.5e-3                  ;# W, each staging macro, an estimate

@@ -40,6 +40,7 @@ $(ABSTRACT_DIR)/rob_vault_%.lib: $(ABSTRACT_SCRIPT) constraints/rob_vault.func.s
 # Synthesis reads the slow view for the black box, and every later stage reads it with the LEF.
 TOP_STAGES = 2_floorplan 3_pdn 4_tap 5_scan 6_gpl 7_repair 8_dpl 9_cts 10_grt 11_route final
 build/tanager_rob/1_synth.v: $(VAULT_VIEWS)/rob_vault_SS.lib
+build/tanager_rob/3_pdn.odb: flow/tanager_rob/grid.tcl
 $(foreach stage,$(TOP_STAGES),build/tanager_rob/$(stage).odb): $(VAULT_FILES)
 
 # PARTITION CLOCK
@@ -88,7 +89,7 @@ build/tanager_rob/final.odb: $(FINAL_SOURCE) $(TOP_COMMON) flow/tanager_rob/fina
 build/tanager_rob/final.gds: build/tanager_rob/final.odb ; @test -f $@
 
 # TOP TARGETS
-.PHONY: tanager_rob-abstract tanager_rob-picture tanager_rob-final tanager_rob-clock-skew tanager_rob-bumps \
+.PHONY: tanager_rob-abstract tanager_rob-picture tanager_rob-final tanager_rob-clock-skew tanager_rob-bumps tanager_rob-ir \
 	check-targets-top check-targets-top-bad check-targets-top-bad-routing signoff-tanager_rob
 tanager_rob-abstract: $(ABSTRACT_DIR)/rob_vault.lef $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/rob_vault_$(corner).lib) ; @:
 tanager_rob-grt: build/tanager_rob/10_grt.odb ; @:
@@ -106,8 +107,19 @@ tanager_rob-clock-skew: $(PARTITION_CLOCK) $(SKEW_SCRIPT)
 	@cat build/tanager_rob/clock/both_levels.txt
 
 # The bump plan as sign-off's power sources, for signoff/tanager_rob.toml.
-tanager_rob-bumps: build/tanager_rob/3_pdn.odb flow/tanager_rob/bumps.tcl
-	@BUMP_DB=$< $(OPENROAD) flow/tanager_rob/bumps.tcl 2>&1 | grep -v '^\[INFO'
+BUMP_SCRIPT = flow/tanager_rob/settings.tcl flow/tanager_rob/bump_plan.tcl flow/tanager_rob/bumps.tcl
+tanager_rob-bumps: build/tanager_rob/3_pdn.odb $(BUMP_SCRIPT)
+	@mkdir -p build/tanager_rob/reports
+	@BUMP_DB=$< BUMP_FILE=build/tanager_rob/reports/bumps.toml $(OPENROAD) flow/tanager_rob/bumps.tcl > /dev/null
+	@cat build/tanager_rob/reports/bumps.toml
+
+# The flow's own drop estimate on the final database, fed from the bump plan.
+IR_SCRIPT = $(TOP_COMMON) flow/tanager_rob/bump_plan.tcl flow/tanager_rob/ir.tcl
+tanager_rob-ir: build/tanager_rob/final.odb $(IR_SCRIPT)
+	@mkdir -p build/tanager_rob/logs
+	LEVEL=tanager_rob STAGE=ir IR_DB=$< $(OPENROAD) flow/tanager_rob/ir.tcl > build/tanager_rob/logs/ir.log 2>&1 \
+		|| { tail -20 build/tanager_rob/logs/ir.log; exit 1; }
+	@grep '^IR' build/tanager_rob/logs/ir.log | tee build/tanager_rob/reports/ir.txt
 
 # The top's targets on its routed database, and once on a database with a partition moved so
 # that its channel is too wide, which the check must refuse.
