@@ -468,18 +468,56 @@ Power
        pins on M6
      - 1.0%
    * - tanager_rob
-     - Followpins and M5 and M6 in the band, M7 straps landing on the partitions' M6, M8 and
-       M9 mesh fed from bumps on M9
+     - Followpins and M5 and M6 in the band and the port strip, M7 straps over the whole core
+       landing on the partitions' M6 supply pins, M8 and M9 mesh fed from bumps on M9
      - 2.0%
 
 The two drops add, so the 3% of the specification is split between the levels. We assume power
-bumps on M9 every 50 um for each rail. Each macro counts 1.5 mW, an estimate.
+bumps on M9 every 50 um for each rail, with the die's centre on a bump row and midway between a
+VDD and a VSS column, so that neither rail is favoured. Each bump's 16 um pad lands on the M9
+straps of its rail under it. Each macro counts 1.5 mW, an estimate.
 
 The partition drops 0.61% on VDD and 0.83% on VSS with its M6 straps as ideal supplies
-(rob_vault-final-1). At the top, fed from the bumps, the same layout drops 11.2% on VDD and
-9.2% on VSS at 289 mW, worst at the partitions' centers (tanager_rob-final-1). The partitions
-draw 62 mW each through the M7 straps at 10.8 um, and the M8 and M9 mesh at 21.6 um is not
-sized for that yet. This is open, and the grid over the partitions is the next power work.
+(rob_vault-final-1). At the top, the four partitions draw 62 mW each, two thirds of the top's
+power, and sign-off's solver puts each partition's current on the centres of its M6 supply
+pins, a line load down the middle of each partition. The top's first grid (M7 at 10.8 um, M8
+and M9 1.6 um wide at 21.6 um) dropped 11.2% on VDD and 9.2% on VSS there (tanager_rob-final-1).
+
+The grid is sized with the flow's own estimate (``make tanager_rob-ir``), which reads the same
+as sign-off on that layout (11.21% and 9.17%):
+
+.. list-table:: Drop at the partitions, own estimate on the placement of tanager_rob-final-1
+   :header-rows: 1
+
+   * - Run
+     - Grid and bumps
+     - VDD
+     - VSS
+   * - tanager_rob-ir-1
+     - First grid, two bump rows
+     - 11.21%
+     - 9.17%
+   * - tanager_rob-ir-2
+     - M7 pairs at 2.7 um, M8 and M9 1.8 um wide at 5.6 um, two rows
+     - 2.98%
+     - 1.99%
+   * - tanager_rob-ir-3
+     - M7 pairs at 1.62 um, same mesh, two rows
+     - 2.28%
+     - 1.53%
+   * - tanager_rob-ir-4
+     - The same, three rows, VDD column at the die's centre
+     - 2.01%
+     - 1.12%
+   * - tanager_rob-ir-5
+     - The same, three rows, centre between a VDD and a VSS column
+     - 1.89%
+     - 1.89%
+
+Horizontal current over a partition has only M8, since M6 there is the partition's own, so
+the drop follows the distance from the partitions' centres to the nearest bump column of each
+rail. The M7 straps take about three quarters of M7, which leaves four tracks in 1.62 um; the
+top routed only 1.6% of M7 before. M8 and M9 stay under the deck's 2.0 um width limit.
 
 Scan and clock gating
 ---------------------
@@ -488,8 +526,15 @@ Full scan uses our own swap to SDFH and stitching by location, because the tool'
 fails on ASAP7. SDFH has only QN, so chains invert. Each chain holds under 500 flops of one
 clock. The partition has 12 chains on its own ports (scan_in[11:0], scan_out[11:0]). The top
 brings each partition's chains to top ports and adds 40 core_clk chains and one fabric_clk
-chain. The top's core_clk flops (about 15,000) need 31 chains under 500, and 40 leave room for growth. Only reset synchronizer flops stay out of the chains. Clock gates come from the
+chain. The top's core_clk flops (about 15,000) need 31 chains under 500, and 40 leave room for
+growth. Only reset synchronizer flops stay out of the chains. Clock gates come from the
 clock_gate wrapper on the enables of the order lists, slot state and FIFOs.
+
+test_mode drives the clock gates' test enables and the reset bypass. Both modes hold it by case
+analysis, and the flow's port buffering and repair leave a held net alone, so the top places
+its port buffer at the floorplan, and the global-route stage frees it from case analysis (and
+from timing) so that repair buffers the test enables of the clock gate copies that the tree
+stage makes. Unbuffered, it reached 1.0 ns of slew (tanager_rob-final-1).
 
 Protocol models
 ---------------
@@ -554,7 +599,8 @@ Verification
 The testbench (tb/tanager_rob_tb.sv) drives all four vault controllers, the link layer's
 response and tag ports and the AHB-Lite master, and checks every response, tag and register
 against the reference model (model/reference.sv). Its twelve runs are listed in design.json.
-Sign-off's function checks on commit 1219213 gave these figures:
+Sign-off's function checks on commit cef8c1b, after the first change past the RTL freeze, gave
+these figures, the same as at the freeze (1219213) but for the simulation time:
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +609,7 @@ Sign-off's function checks on commit 1219213 gave these figures:
      - Figure
      - Bar
    * - Bench
-     - 12 of 12 runs pass, 7.9 s of simulation
+     - 12 of 12 runs pass, 11.5 s of simulation
      - every run
    * - Vault and port throughput, head latency
      - 108.8 Gb/s, 217.6 Gb/s, 11 cycles

@@ -41,3 +41,11 @@ tanager_rob-cts-11,uncommitted,tanager_rob,9_cts,24.9,0.0,1.2,,,83316.9,9427.7,"
 tanager_rob-route-9,uncommitted,tanager_rob,global_route,0.0,0.0,-12.7,0,,83316.9,9577.2,"global route of cts-11, M2 to M7 at 0.2 adjustment, two repair rounds: SS setup +3.8 ps, FF hold -12.7 ps on one scan path (write_data[27] to [37]); before repair -38.8 ps (TNS -219.4) and -31.2 ps; port skew 49.0 ps, clock slew 48.3 ps at TT"
 tanager_rob-route-10,uncommitted,tanager_rob,11_route,0.0,0.0,-11.2,,0,83316.9,9577.2,"detailed route of route-9 on 8 threads, 49 minutes, 25,377 violations after the first pass and 0 at the end; no antenna rule in the kit; own extraction: SS setup +0.8 ps, FF hold -11.2 ps at 4 endpoints"
 tanager_rob-final-1,uncommitted,tanager_rob,final,0.8,0.0,-11.2,,0,83316.9,9459.9,"sign-off in three runs: drc (177 of 885 windows), routing, lvs, clocks (port skew 50.7 ps of 58.8, slew 45.3 ps) and timing setup pass; hold misses at 4 endpoints by up to 11.2 ps at FF, 191 slew misses (test_mode unbuffered, gate clones' SE), IR drop 11.2% VDD and 9.2% VSS at 289 mW"
+tanager_rob-ir-1,c697f2d,tanager_rob,ir,,,,,,,,"first grid (M7 0.544 um at 10.8, M8 and M9 1.6 um at 21.6), two bump rows, on the final database: VDD 11.21%, VSS 9.17%, as sign-off read it (11.2%, 9.2%)"
+tanager_rob-ir-2,uncommitted,tanager_rob,ir,,,,,,,,"placement of final-1 regridded: M7 pairs at 2.7 um, M8 and M9 1.8 um wide at 5.6 um, two rows: VDD 2.98%, VSS 1.99%"
+tanager_rob-ir-3,uncommitted,tanager_rob,ir,,,,,,,,"as ir-2 with M7 pairs at 1.62 um (0.1 um apart): VDD 2.28%, VSS 1.53%; at 5.4 um 4.01% and 2.78%"
+tanager_rob-ir-4,uncommitted,tanager_rob,ir,,,,,,,,"as ir-3 with three bump rows, VDD column at the die's centre: VDD 2.01%, VSS 1.12%; M7 pairs at 1.36 um gave VDD 1.90% with M7 closed to signals"
+tanager_rob-ir-5,766ad2c,tanager_rob,ir,,,,,,,,"as ir-4 with the die's centre midway between a VDD and a VSS column: VDD 1.89% (u_vault0), VSS 1.89% (u_vault3)"
+tanager_rob-cts-12,766ad2c,tanager_rob,9_cts,30.4,0.0,3.7,,,83316.9,9074.1,"RTL of cef8c1b (38,352 cells), the new grid and test_mode's port buffer; 1,610 gate clones, 3,401 hold buffers; flow port skew 37.0 ps at SS (response_port rsp_data); partition registers -4.2, +12.0 and +21.8 ps from the top's mean at SS, TT and FF; 5 minutes on 8 threads"
+tanager_rob-route-11,766ad2c,tanager_rob,global_route,24.6,0.0,7.2,0,,83316.9,9245.4,"global route of cts-12 with test_mode freed for repair_design; before repair SS setup -25.7 ps (TNS -109.5), FF hold -23.5 ps; two rounds: 2,242 hold buffers; M7 capacity 247,278 after the denser straps, 2,283 used; the own skew script put u_vault0 and u_vault3's clock pins 12 to 17 ps after u_vault1 and u_vault2 at SS"
+tanager_rob-route-12,766ad2c,tanager_rob,11_route,46.9,0.0,-5.4,,0,83316.9,9245.4,"detailed route of route-11 on 8 threads, 58 minutes, 22,995 violations after the first pass and 0 at the end; own extraction: SS setup +46.9 ps, hold +7.7, +4.4 and -5.4 ps at SS, TT and FF (3 endpoints at FF, scan_in to status_sync and u_vault2); 22 pins over the 320 ps slew limit, worst 367.5 ps; port skew 51.5 ps at SS"

@@ -11,7 +11,7 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 ## Targets and results
 
 Figures name the run that made them; runs/runs.csv has every judged run. Function figures come
-from sign-off's function checks at commit 1219213, where the RTL was frozen.
+from sign-off's function checks at commit cef8c1b, the RTL freeze's first change.
 
 The design is **not signed off**. rob_vault gives SIGNOFF PASS (runs/rob_vault_signoff.rst).
 The top is routed to GDS with setup met at SS, and its sign-off fails on hold at 4 endpoints,
@@ -22,9 +22,9 @@ on slew at 191 pins and on IR drop (runs/tanager_rob_route.rst). These stand in 
 | Head latency, ordered head to port | at most 14 cycles | 11 | bench `+test=latency` |
 | Vault throughput, two vaults at full rate | 108.8 Gb/s | 108.8 | bench `+test=workload` |
 | Port throughput | 217.6 Gb/s | 217.6 | bench `+test=workload` |
-| Vault at full rate beside light traffic | 108.8 Gb/s | 108.8; **108.73 to 108.75 with seeds 24, 26, 27** (open) | bench `+test=tagstall`, seed sweep (doc/spec.rst, Verification) |
-| Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at 1219213 |
-| Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at 1219213 |
+| Vault at full rate beside light traffic | 108.8 Gb/s | 108.8, and with every seed from 1 to 500 | bench `+test=tagstall` at cef8c1b, seed sweep (doc/spec.rst, Verification) |
+| Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at cef8c1b |
+| Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at cef8c1b |
 | rob_vault setup SS, hold FF | no miss | +69.6 ps, +7.5 ps | rob_vault-final-1 |
 | tanager_rob setup SS, hold FF | no miss | +0.8 ps, **-11.2 ps** at 4 endpoints | tanager_rob-final-1 |
 | Flat setup SS, hold SS and FF, func | no miss | +0.8 ps, **-6.1 ps**, **-11.2 ps**; every partition port group positive | `make flat-timing` on both final databases |
@@ -48,10 +48,10 @@ scripts, so `make` lays it out again from synthesis.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1219213. An RTL change from then on needs a reason from a report, a
-review or a failing test, named in its commit. The first such reason is open: tagstall with
-seeds 24, 26 and 27 (doc/spec.rst, Verification, gives the cause and a change that cleared it
-in a copy that was not laid out).
+The RTL was frozen at commit 1219213. An RTL change from then on needs a reason from a report, a
+review or a failing test, named in its commit. The first such change, at cef8c1b, keeps the
+port's lane in the write arbitration until its response's last beat, because tagstall with
+seeds 24, 26 and 27 freed slots at 108.73 to 108.75 Gb/s (doc/spec.rst, Verification).
 
 ## Tools
 
@@ -70,13 +70,14 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on both level
 detailed placement with its targets and flow fault checks, and early sign-off of the placed
 partition and the top's synthesized netlist. It prints `check: N passed, N failed`.
 
-Other targets: `make rob_vault-dpl` and `make tanager_rob-dpl` (flow to detailed placement),
-`make rob_vault-final` and `make tanager_rob-final` (to GDS), `make signoff` (both levels to
-GDS, sign-off's full run on each and the own checks), `make handoff` (GDS, LEF, Liberty,
-netlist, SPEF and SDC of both levels), `make model` (Murphi models), `make scan-sim-rob_vault`,
-`make scan-sim-tanager_rob`, `make xprop`, `make flat-timing` (these four read the final
-databases, or the stage that CHECK_STAGE names). build/ holds every result; a stage reruns when the content of
-its inputs changes.
+Other targets: `make rob_vault-dpl` and `make tanager_rob-dpl` (flow to detailed placement), `make
+rob_vault-final` and `make tanager_rob-final` (to GDS), `make signoff` (both levels to GDS,
+sign-off's full run on each and the own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF
+and SDC of both levels), `make model` (Murphi models), `make tanager_rob-ir` (the flow's own drop
+estimate of the top from the bump plan), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
+`make xprop`, `make flat-timing` (these four read the final databases, or the stage that
+CHECK_STAGE names). build/ holds every result; a stage reruns when the content of its inputs
+changes.
 
 ## Contents
 
