@@ -514,9 +514,10 @@ as sign-off on that layout (11.21% and 9.17%):
      - 1.89%
      - 1.89%
 
-Horizontal current over a partition has only M8, since M6 there is the partition's own, so
-the drop follows the distance from the partitions' centres to the nearest bump column of each
-rail. The M7 straps take about three quarters of M7, which leaves four tracks in 1.62 um; the
+On the routed layout with this grid sign-off reads 1.90% on VDD and 1.89% on VSS
+(tanager_rob-final-2), and the own estimate 1.89% on each. Horizontal current over a partition
+has only M8, since M6 there is the partition's own, so the drop follows the distance from the
+partitions' centres to the nearest bump column of each rail, and the margin is small. The M7 straps take about three quarters of M7, which leaves four tracks in 1.62 um; the
 top routed only 1.6% of M7 before. M8 and M9 stay under the deck's 2.0 um width limit.
 
 Scan and clock gating

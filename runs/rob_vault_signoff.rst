@@ -10,6 +10,16 @@ the frozen RTL, in 18 minutes on four threads::
 The run before it, on the same layout and the top RTL before the tag credit fix, failed bench,
 gatesim, coverage and mutants on the tagstall run alone.
 
+After the write arbitration change of cef8c1b, which the partition's configuration reads with the
+rest of the RTL, the full sign-off was run again on the same layout, with the figures recorded,
+in 12 minutes on eight threads::
+
+    signoff run signoff/rob_vault.toml -j 8 --record --out build/signoff/rob_vault_full
+    SIGNOFF PASS rob_vault: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals,
+    faults, record
+
+Its figures are those below (setup +69.6 ps, hold +7.5 ps, 62.1 mW).
+
 .. list-table::
    :header-rows: 1
 

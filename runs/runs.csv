@@ -49,3 +49,6 @@ tanager_rob-ir-5,766ad2c,tanager_rob,ir,,,,,,,,"as ir-4 with the die's centre mi
 tanager_rob-cts-12,766ad2c,tanager_rob,9_cts,30.4,0.0,3.7,,,83316.9,9074.1,"RTL of cef8c1b (38,352 cells), the new grid and test_mode's port buffer; 1,610 gate clones, 3,401 hold buffers; flow port skew 37.0 ps at SS (response_port rsp_data); partition registers -4.2, +12.0 and +21.8 ps from the top's mean at SS, TT and FF; 5 minutes on 8 threads"
 tanager_rob-route-11,766ad2c,tanager_rob,global_route,24.6,0.0,7.2,0,,83316.9,9245.4,"global route of cts-12 with test_mode freed for repair_design; before repair SS setup -25.7 ps (TNS -109.5), FF hold -23.5 ps; two rounds: 2,242 hold buffers; M7 capacity 247,278 after the denser straps, 2,283 used; the own skew script put u_vault0 and u_vault3's clock pins 12 to 17 ps after u_vault1 and u_vault2 at SS"
 tanager_rob-route-12,766ad2c,tanager_rob,11_route,46.9,0.0,-5.4,,0,83316.9,9245.4,"detailed route of route-11 on 8 threads, 58 minutes, 22,995 violations after the first pass and 0 at the end; own extraction: SS setup +46.9 ps, hold +7.7, +4.4 and -5.4 ps at SS, TT and FF (3 endpoints at FF, scan_in to status_sync and u_vault2); 22 pins over the 320 ps slew limit, worst 367.5 ps; port skew 51.5 ps at SS"
+tanager_rob-eco-0,c697f2d,tanager_rob,13_eco,,,,,,83316.9,,"the same ECO on route-10 at 4 threads (213 hold buffers, 2,889 nets): DRT-1231 on lane[2] input_data[114] SE at 60% of the first pass, and the second route was stopped for the memory of route-12 and eco-1; 29.7 GB"
+tanager_rob-eco-1,be0f695,tanager_rob,13_eco,,,,,,83316.9,,"ECO on route-12, 8 threads: repair_design put 47 buffers on 48 slew misses, hold repair 170 buffers at an 8 ps margin; 217 new cells, 2,234 nets routed again with the nets of 1,089 neighbouring cells; detailed route met DRT-1231 on response_merge lane[1] beats.entries[524] SE in its third pass (832 violations left), the fallback took that net's wire off and started again, and the run was stopped 30 minutes into the second route for lack of time; 35 GB; not used"
+tanager_rob-final-2,be0f695,tanager_rob,final,46.9,0.0,-5.3,,0,83316.9,9128.1,"route-12 without the ECO; sign-off of every check in 38 minutes on 8 threads: 26 passed, slack and electrical open (hold -5.3 ps at 3 endpoints at FF from scan_in ports; 22 slew pins at SS, worst 367.5 ps), levels failed on the partition's older report; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 51.5 ps, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +15.9 ps, FF hold +3.8 ps"

@@ -1,5 +1,5 @@
 name,figure,value
-rob_vault,bench_cycles,9559
+rob_vault,bench_cycles,9601
 rob_vault,bench_head_latency_cycles,11
 rob_vault,bench_port_gbps,217.6
 rob_vault,bench_vault_gbps,108.8
@@ -10,25 +10,25 @@ rob_vault,excepted_endpoints,0
 rob_vault,exceptions,4
 rob_vault,hold_slack_ns,0.007496
 rob_vault,period_ns,1.176
-rob_vault,power_mw,62.1249
+rob_vault,power_mw,62.117
 rob_vault,setup_slack_ns,0.069596
 rob_vault,synth_cells,24345
 rob_vault,timed_endpoints,18484
 rob_vault,wire_length_um,195947
-tanager_rob,bench_cycles,9593
+tanager_rob,bench_cycles,9601
 tanager_rob,bench_head_latency_cycles,11
 tanager_rob,bench_port_gbps,217.6
 tanager_rob,bench_vault_gbps,108.8
-tanager_rob,cell_area_um2,9459.94
+tanager_rob,cell_area_um2,9128.14
 tanager_rob,core_area_um2,83316.9
 tanager_rob,die_area_um2,85276
 tanager_rob,excepted_endpoints,490
 tanager_rob,exceptions,16
-tanager_rob,hold_slack_ns,-0.01117
+tanager_rob,hold_slack_ns,-0.005292
 tanager_rob,max_delays_ns,1.176
 tanager_rob,period_ns,1.176
-tanager_rob,power_mw,289.288
-tanager_rob,setup_slack_ns,0.000772
-tanager_rob,synth_cells,40246
-tanager_rob,timed_endpoints,68442
-tanager_rob,wire_length_um,547396
+tanager_rob,power_mw,288.669
+tanager_rob,setup_slack_ns,0.046895
+tanager_rob,synth_cells,40640
+tanager_rob,timed_endpoints,68038
+tanager_rob,wire_length_um,492363

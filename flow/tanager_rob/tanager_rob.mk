@@ -73,9 +73,11 @@ build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/
 	$(call run_stage,tanager_rob,11_route,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/tanager_rob/detail_route.tcl)
 
 # FINAL
-# The database, DEF, netlist and GDS that sign-off reads, from the routed database or from an
-# ECO on it. The partition's GDS is merged in.
-TOP_ECO ?= $(if $(wildcard flow/tanager_rob/eco.tcl),1,)
+# The database, DEF, netlist and GDS that sign-off reads, from the routed database or, with
+# TOP_ECO=1, from the ECO on it. The partition's GDS is merged in. The ECO is off by default:
+# its detailed route has met a pin without access (DRT-1231) in every run so far, and no run
+# has yet finished the route that follows (runs/tanager_rob_route.rst).
+TOP_ECO ?=
 FINAL_SOURCE = build/tanager_rob/$(if $(TOP_ECO),13_eco,11_route).odb
 VAULT_GDS ?= build/rob_vault/final.gds
 .PRECIOUS: build/tanager_rob/13_eco.odb
