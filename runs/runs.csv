@@ -52,3 +52,4 @@ tanager_rob-route-12,766ad2c,tanager_rob,11_route,46.9,0.0,-5.4,,0,83316.9,9245.
 tanager_rob-eco-0,c697f2d,tanager_rob,13_eco,,,,,,83316.9,,"the same ECO on route-10 at 4 threads (213 hold buffers, 2,889 nets): DRT-1231 on lane[2] input_data[114] SE at 60% of the first pass, and the second route was stopped for the memory of route-12 and eco-1; 29.7 GB"
 tanager_rob-eco-1,be0f695,tanager_rob,13_eco,,,,,,83316.9,,"ECO on route-12, 8 threads: repair_design put 47 buffers on 48 slew misses, hold repair 170 buffers at an 8 ps margin; 217 new cells, 2,234 nets routed again with the nets of 1,089 neighbouring cells; detailed route met DRT-1231 on response_merge lane[1] beats.entries[524] SE in its third pass (832 violations left), the fallback took that net's wire off and started again, and the run was stopped 30 minutes into the second route for lack of time; 35 GB; not used"
 tanager_rob-final-2,be0f695,tanager_rob,final,46.9,0.0,-5.3,,0,83316.9,9128.1,"route-12 without the ECO; sign-off of every check in 38 minutes on 8 threads: 26 passed, slack and electrical open (hold -5.3 ps at 3 endpoints at FF from scan_in ports; 22 slew pins at SS, worst 367.5 ps), levels failed on the partition's older report; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 51.5 ps, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +15.9 ps, FF hold +3.8 ps"
+tanager_rob-eco-2,uncommitted,tanager_rob,13_eco,,,,,,83316.9,,"targeted ECO on route-12, 8 threads: 23 drivers to SLVT and 13 buffers for slew (pins held to 310 ps), 22 delay cells for hold under 5 ps at FF; 35 new cells, 69 nets routed again; detailed route met DRT-1231 in its third pass in rounds 1 and 2 (response_merge lane[0] headers write_data[32] SI, then entry[2].value[34] SE), round 3 passed that pass but stayed at 216 violations from its fourth pass to its 64th, and its DRC report was not written (an unsubstituted path); 35 GB; not used"

@@ -6,6 +6,51 @@ source flow/tanager_rob/clocks.tcl
 load_stage $out/10_grt.odb
 if {![grt::have_routes]} { fail "the database has no global routes" }
 
+# ECO PLAN
+# The edits that an earlier route of this database asked for (flow/tanager_rob/eco_plan.tcl,
+# written by 'make tanager_rob-eco-plan'), made ahead of detailed routing so that the router
+# takes their nets with all the others: an incremental route of a routed top met a pin without
+# access (DRT-1231) in every run. Only the new cells move in legalization.
+set plan_file flow/tanager_rob/eco_plan.tcl
+if {[file exists $plan_file]} {
+    set block [ord::get_db_block]
+    proc eco_swap {name master} {
+        set inst [get_cells -quiet $name]
+        if {$inst eq ""} { fail "the plan names $name, which the database lacks" }
+        replace_cell $inst $master
+    }
+    proc eco_buffer {name cell names x y} {
+        set pins {}
+        foreach pin_name $names {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} { fail "the plan names $pin_name, which the database lacks" }
+            lappend pins $pin
+        }
+        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    }
+    proc eco_delay {name cell pin_name} {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} { fail "the plan names $pin_name, which the database lacks" }
+        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+    }
+    set before [llength [$block getInsts]]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    source $plan_file
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental -congestion_report_file $reports/congestion_plan.rpt
+    tee -variable log [list check_placement -verbose]
+    if {[regexp {\[(WARNING|ERROR) DPL-} $log]} { fail "placement is not legal after the plan" }
+    puts "plan: [expr {[llength [$block getInsts]] - $before}] new cells"
+}
+
 # ROUTE
 set threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $::env(NUM_THREADS)}]
 set_thread_count $threads
