@@ -53,3 +53,5 @@ tanager_rob-eco-0,c697f2d,tanager_rob,13_eco,,,,,,83316.9,,"the same ECO on rout
 tanager_rob-eco-1,be0f695,tanager_rob,13_eco,,,,,,83316.9,,"ECO on route-12, 8 threads: repair_design put 47 buffers on 48 slew misses, hold repair 170 buffers at an 8 ps margin; 217 new cells, 2,234 nets routed again with the nets of 1,089 neighbouring cells; detailed route met DRT-1231 on response_merge lane[1] beats.entries[524] SE in its third pass (832 violations left), the fallback took that net's wire off and started again, and the run was stopped 30 minutes into the second route for lack of time; 35 GB; not used"
 tanager_rob-final-2,be0f695,tanager_rob,final,46.9,0.0,-5.3,,0,83316.9,9128.1,"route-12 without the ECO; sign-off of every check in 38 minutes on 8 threads: 26 passed, slack and electrical open (hold -5.3 ps at 3 endpoints at FF from scan_in ports; 22 slew pins at SS, worst 367.5 ps), levels failed on the partition's older report; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 51.5 ps, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +15.9 ps, FF hold +3.8 ps"
 tanager_rob-eco-2,uncommitted,tanager_rob,13_eco,,,,,,83316.9,,"targeted ECO on route-12, 8 threads: 23 drivers to SLVT and 13 buffers for slew (pins held to 310 ps), 22 delay cells for hold under 5 ps at FF; 35 new cells, 69 nets routed again; detailed route met DRT-1231 in its third pass in rounds 1 and 2 (response_merge lane[0] headers write_data[32] SI, then entry[2].value[34] SE), round 3 passed that pass but stayed at 216 violations from its fourth pass to its 64th, and its DRC report was not written (an unsubstituted path); 35 GB; not used"
+tanager_rob-route-13,c1c9f97,tanager_rob,11_route,48.1,0.0,0.3,,0,83316.9,9248.5,"detailed route of route-11 with the ECO plan of route-12 made first (23 SLVT swaps, 13 slew buffers, 22 delay cells; 35 new cells, legalized within 2.6 um of their places); 67 minutes on 8 threads, 23,243 violations after the first pass and 0 at the end; own extraction: SS setup +48.1 ps, hold +4.8, +5.8 and +0.3 ps at SS, TT and FF; 28 pins over 320 ps at SS, 25 of them lane 2's clock gate test enables (worst 384.5 ps), 3 the plan's own BUFx4f buffers on nets to partition pins; port skew 50.7 ps at SS"
+tanager_rob-final-3,c1c9f97,tanager_rob,final,48.1,0.0,0.25,,0,83316.9,9131.3,"route-13 (ECO plan routed afresh); sign-off of every check in about 38 minutes on 8 threads: 27 passed, electrical open on slew (24 pins over 320 ps at SS, 21 at TT, 25 at FF, worst 384.5 ps, lane 2's clock gate test enables), slack failed only on the pending hold row that nothing fell under; with that row taken out, --only slack,electrical: slack passes and electrical is open; setup +48.1 ps at SS, hold +0.25 ps at FF (scan_in[39] to u_vault3), +4.9 ps at SS, in both modes; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 50.7 ps, clock slew 45.3 ps at TT, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +12.8 ps, FF hold +5.6 ps"

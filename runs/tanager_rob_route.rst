@@ -8,6 +8,8 @@ alone. The partition is read from its routed views, and its GDS is merged into t
 
 .. image:: tanager_rob_route.png
 
+The picture is of tanager_rob-final-3.
+
 Power grid
 ----------
 
@@ -44,8 +46,8 @@ Global routing of tanager_rob-cts-12 had no overflow. Two rounds of repair follo
      - 0
      - +7.2
 
-Detailed route
---------------
+Detailed route (tanager_rob-route-12)
+-------------------------------------
 
 Detailed routing on 8 threads took 58 minutes with extraction and fill. The first pass left
 22,995 violations and the router reached 0. The routed stage's own extraction gave:
@@ -82,27 +84,132 @@ Three endpoints missed hold at FF, scan inputs into status_sync and u_vault2, an
 were over the 320 ps slew limit by up to 47.5 ps, among them the test enables of lane 3's
 clock gate copies at 328 ps. Clock slew at TT is 45.8 ps.
 
-ECO
----
+ECO on the routed database
+--------------------------
 
-flow/tanager_rob/eco.tcl repairs slew, setup and hold on the routed database with the routed
-extraction, locks every unchanged cell around legalization, and routes again the nets whose
-pins changed and the signal nets of the cells beside each new or moved cell. On
-tanager_rob-route-12 it put in 47 slew buffers and 170 hold buffers at an 8 ps margin, and routed
-2,234 nets again. Its detailed route stopped in the third pass, 832 violations left, with::
+flow/tanager_rob/eco.tcl works on the routed database with the routed extraction, locks every
+unchanged cell around legalization, and routes again only the nets whose pins changed.
 
-    [ERROR DRT-1231] Pin response_merge/lane\[1\].lane.beats.entries\[524\]$_DFF_P_/SE does not have access point
+- tanager_rob-eco-1 repaired broadly: repair_design put in 47 slew buffers and hold repair
+  170 buffers at an 8 ps margin, and 2,234 nets were routed again with the nets of 1,089
+  neighbouring cells. Its detailed route stopped in the third pass, 832 violations left,
+  with::
 
-Every such pin so far has been the scan enable of a scan flop, on a net that the router takes
-up through its existing wiring. The stage then takes that net's wire off and routes again, but
-each round repeats pin access and the first pass (half an hour on 8 threads, 35 GB), and the
-second round was stopped for lack of time (tanager_rob-eco-1). An earlier run on the previous
-layout stopped on another scan enable pin (tanager_rob-eco-0). The ECO is therefore off by
-default (TOP_ECO), and the final layout is the routed one. Taking the scan enable nets' wires
-off up front may avoid the error, which has not been tried.
+      [ERROR DRT-1231] Pin response_merge/lane\[1\].lane.beats.entries\[524\]$_DFF_P_/SE does not have access point
 
-Sign-off
+- tanager_rob-eco-2 made only what the misses ask for. A driver of a pin over 310 ps takes
+  the SLVT flavour of its cell, whose layout has the same outline and pins (23 drivers); a
+  pin still over it gets a buffer midway between the driver and the pins that miss (13
+  buffers); and each endpoint under 5 ps of hold at any corner gets delay cells in front
+  of its pin (22 cells). 35 new cells and 69 nets. The router met DRT-1231 in the third
+  pass of two rounds, on the scan input and then the scan enable of response_merge's lane 0
+  header flops at x = 128 to 133 um, far from any edit. The third round passed that pass but
+  stayed at 216 violations from its fourth pass to its 64th.
+
+The router reads the routed database as 1,800 to 2,000 violations in its first pass, however
+few nets were taken up, and its later passes take up the nets around them. The message comes
+from a worker that takes up a net whose pin has no access point inside the worker's box. The
+incremental route is left in the flow, off by default (TOP_ECO=1), and the same edits reach
+the layout as a plan instead.
+
+ECO plan
 --------
+
+``make tanager_rob-eco-plan`` runs eco.tcl with ECO_PLAN set on a route without a plan: it
+finds the same edits and writes them to flow/tanager_rob/eco_plan.tcl (generated, committed)
+in place of routing. The detailed route stage makes them on the global route database before
+it routes (only the new cells move in legalization), so the router takes their nets with all
+the others. The plan of tanager_rob-route-12 holds 58 edits: 23 swaps, 13 slew buffers and 22
+delay cells.
+
+tanager_rob-route-13 routed with that plan in 67 minutes on 8 threads: 23,243 violations after
+the first pass, and 0 at the end. Its own extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Port skew (ps)
+   * - SS
+     - +48.1
+     - +4.8
+     - 50.7
+   * - TT
+     - +194.7
+     - +5.8
+     - 44.5
+   * - FF
+     - +278.1
+     - +0.3
+     - 40.8
+
+Hold is met at every corner. Slew is not: the new route lengthened other nets, so that 28 pins
+are over 320 ps at SS, up to 384.5 ps. 25 are the test enables of lane 2's clock gate copies
+(net9307, 68 ICGx4 SE pins from one BUFx16f, 35.7 fF of wire), and three are the outputs of
+the plan's own buffers on nets to the partitions' test_mode and cfg_ordered pins, where a
+BUFx4f midway drives 112 fF of wire to pins 145 um apart. The plan sized its slew buffers for
+the branch, not for what the branch becomes once it is routed afresh.
+
+Sign-off of tanager_rob-final-3
+-------------------------------
+
+One run of every check, with the figures recorded, took about 38 minutes on 8 threads, on
+commit c1c9f97 with the pending rows of the commit before it::
+
+    signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --record
+    SIGNOFF FAIL tanager_rob (not signed off): 27 passed; failed: slack; open: electrical;
+    not applicable: frozen, antenna, rebuilt, faults, record
+
+slack failed only on its pending hold row, under which nothing failed any more::
+
+    fail pending/hold/*/FF: nothing fails under the pending row tanager_rob:slack:hold/*/FF: remove the row
+
+With that row taken out, a run of the two checks (``--only slack,electrical``) passed slack and
+left electrical open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - Passes in both modes. Setup +48.1 ps at SS (+194.8 ps at TT, +278.2 ps at FF); hold
+       +0.25 ps at FF (scan_in[39] to u_vault3), +4.9 ps at SS and +6.5 ps at TT. scan_shift
+       setup +818.2 ps at SS
+   * - electrical
+     - Open: slew over 320 ps at 24 pins at SS, 21 at TT and 25 at FF, worst 384.5 ps at FF,
+       on lane 2's clock gate test enables (ECO plan above)
+   * - ir
+     - Passes: 1.90% on VDD and 1.89% on VSS against 2.0%
+   * - drc
+     - Passes: 0 violations on the 177 of 885 windows that the deck samples; 788,329 markers
+       in the 17 rules that stock blocks break too
+   * - the rest
+     - Pass: lock, size, design, equiv, structure, bench, coverage, mutants, crossings,
+       placement, gatesim, power (288.7 mW), lvs, parasitics, corners, grid, rtl, macros,
+       clocks (port skew 50.7 ps, clock slew 45.3 ps at TT), exceptions, constrained, sdc,
+       routing, levels and goals
+
+Against tanager_rob-final-2, hold went from -5.3 ps at 3 endpoints to met, and slew from 22
+pins (worst 367.5 ps) to 24 (worst 384.5 ps): the plan cleared the old misses, and the fresh
+route made new ones.
+
+The own checks on the same layout:
+
+- Flat timing (``make flat-timing``): SS func setup +12.8 ps and hold +14.3 ps, FF func hold
+  +5.6 ps, scan_shift setup +818.2 ps and hold +28.0 ps at SS and +7.2 ps at FF, every
+  partition port group positive.
+- Targets (``make check-targets-top``): channels 4.32 um, 0.1% SLVT, 41 chains of 154 to 377
+  flops, no signal above M7.
+- Scan shift simulation (``make scan-sim-tanager_rob CHECK_STAGE=final``): 89 chains, 0
+  failures, with the plan's delay cells on the scan paths.
+- Own drop estimate (``make tanager_rob-ir``): 1.89% on each rail.
+
+Sign-off of tanager_rob-final-2
+-------------------------------
+
 
 One run of every check, with the figures recorded, took about 40 minutes on 8 threads, on the flow of
 commit be0f695 with the ECO switched off and the pending rows of the commit that records it::
@@ -157,9 +264,14 @@ The own checks on the same layout:
 Open
 ----
 
-- Hold at 3 endpoints and slew at 22 pins wait for the ECO, whose detailed route has not yet
-  finished once (ECO above). A metal-only alternative is to swap cells on those paths between
-  threshold flavours, whose layouts share pins, which needs no routing.
+- Slew at 24 pins, nearly all of them lane 2's clock gate test enables on one net that the
+  fresh route lengthened. A second plan, taken from tanager_rob-route-13, needs buffers sized
+  for the routed load and placed beside the far pins, and eco.tcl's plan mode then has to
+  start from a route that already carries the first plan, which it refuses today. The test
+  enable nets are marginal in every route (lane 3 in route-12, lane 2 in route-13), and a
+  larger slew margin on them at global route may be the lasting cure; neither was run.
+- Hold at FF is met by 0.25 ps (scan_in[39] to u_vault3). Sign-off's figure and the flow's
+  own extraction agree within 0.1 ps here.
 - The drop margin is small (1.90% against 2.0%). It is set by the distance from each
   partition's centre to the nearest bump column of each rail.
 - The partitions' clock pins are not alike after routing: at global route u_vault0 and
