@@ -7,32 +7,14 @@ load_stage $out/10_grt.odb
 if {![grt::have_routes]} { fail "the database has no global routes" }
 
 # ECO PLAN
-# The edits that an earlier route of this database asked for (flow/tanager_rob/eco_plan.tcl,
-# written by 'make tanager_rob-eco-plan'), made ahead of detailed routing so that the router
+# The edits that earlier routes of this database asked for (flow/tanager_rob/eco_plan.tcl,
+# written by 'make tanager_rob-eco-plan', in rounds), made ahead of detailed routing so that the router
 # takes their nets with all the others: an incremental route of a routed top met a pin without
 # access (DRT-1231) in every run. Only the new cells move in legalization.
 set plan_file flow/tanager_rob/eco_plan.tcl
 if {[file exists $plan_file]} {
     set block [ord::get_db_block]
-    proc eco_swap {name master} {
-        set inst [get_cells -quiet $name]
-        if {$inst eq ""} { fail "the plan names $name, which the database lacks" }
-        replace_cell $inst $master
-    }
-    proc eco_buffer {name cell names x y} {
-        set pins {}
-        foreach pin_name $names {
-            set pin [get_pins -quiet $pin_name]
-            if {$pin eq ""} { fail "the plan names $pin_name, which the database lacks" }
-            lappend pins $pin
-        }
-        insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] -buffer_name $name -net_name ${name}_net
-    }
-    proc eco_delay {name cell pin_name} {
-        set pin [get_pins -quiet $pin_name]
-        if {$pin eq ""} { fail "the plan names $pin_name, which the database lacks" }
-        insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-    }
+    source flow/tanager_rob/eco_edits.tcl
     set before [llength [$block getInsts]]
     set locked {}
     foreach inst [$block getInsts] {
@@ -87,5 +69,22 @@ read_constraints
 foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 report_corners
 set misses [report_top_clocks]
+
+# The partitions' Liberty gives their input pins no slew limit, so sign-off does not judge them;
+# they are held here to the kit's, since the partition was closed with a BUFx2 driving each input.
+set partition_limit 320.0               ;# ps, the kit's max_transition
+set file [open $reports/partition_slew.rpt w]
+puts $file "partition input pins over [format %.0f $partition_limit] ps, worst of SS, TT and FF (ps)"
+set over 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rob_vault"] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $partition_limit} {
+        puts $file [format "%-40s %8.1f" [get_full_name $pin] $slew]
+        incr over
+    }
+}
+puts $file "pins_over $over"
+close $file
+if {$over} { lappend misses "$over partition input pins over [format %.0f $partition_limit] ps" }
 if {[llength $misses]} { puts "WARNING: [join $misses {; }]" }
 if {$violations || $antennas} { fail "$violations routing and $antennas antenna violations" }

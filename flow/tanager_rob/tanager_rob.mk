@@ -71,19 +71,19 @@ build/tanager_rob/10_grt.odb: build/tanager_rob/9_cts.odb $(TOP_COMMON) flow/tan
 # Detailed routing may take more threads than the other stages, when the machine allows. It makes
 # the edits of the ECO plan first, when there is one.
 ECO_PLAN_FILE = flow/tanager_rob/eco_plan.tcl
-build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/tanager_rob/detail_route.tcl \
+build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/tanager_rob/detail_route.tcl flow/tanager_rob/eco_edits.tcl \
 		$(wildcard $(ECO_PLAN_FILE)) FORCE
 	$(call run_stage,tanager_rob,11_route,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/tanager_rob/detail_route.tcl)
 
 # ECO PLAN
 # The edits that the routed database's misses ask for, written to $(ECO_PLAN_FILE) for the next
 # route: SLVT drivers and buffers for slew, delay cells for hold (flow/tanager_rob/eco.tcl). It
-# reads the routed database as it stands and refuses one that already carries a plan, so it is
-# run on a route without a plan, and the file is committed with the note of that run.
-tanager_rob-eco-plan: $(TOP_COMMON) flow/tanager_rob/eco.tcl
+# reads the routed database as it stands, which must be the route of the plan so far, and adds a
+# round to the plan. The file is committed with the note of that run.
+tanager_rob-eco-plan: $(TOP_COMMON) flow/tanager_rob/eco.tcl flow/tanager_rob/eco_edits.tcl
 	@test -f build/tanager_rob/11_route.odb || { echo "FAIL: build/tanager_rob/11_route.odb does not exist"; exit 1; }
 	@mkdir -p build/tanager_rob/logs build/tanager_rob/reports/13_eco_plan
-	LEVEL=tanager_rob STAGE=13_eco_plan ECO_PLAN=$(CURDIR)/$(ECO_PLAN_FILE).new $(OPENROAD) flow/tanager_rob/eco.tcl \
+	LEVEL=tanager_rob STAGE=13_eco_plan ECO_PLAN=$(CURDIR)/$(ECO_PLAN_FILE).new ECO_PLAN_FROM=$(CURDIR)/$(ECO_PLAN_FILE) $(OPENROAD) flow/tanager_rob/eco.tcl \
 		> build/tanager_rob/logs/13_eco_plan.log 2>&1 || { tail -20 build/tanager_rob/logs/13_eco_plan.log; exit 1; }
 	mv $(ECO_PLAN_FILE).new $(ECO_PLAN_FILE)
 	@grep -c '^eco_' $(ECO_PLAN_FILE)
@@ -99,7 +99,7 @@ FINAL_SOURCE = build/tanager_rob/$(if $(TOP_ECO),13_eco,11_route).odb
 VAULT_GDS ?= build/rob_vault/final.gds
 .PRECIOUS: build/tanager_rob/13_eco.odb
 
-build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl FORCE
+build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl flow/tanager_rob/eco_edits.tcl FORCE
 	$(call run_stage,tanager_rob,13_eco,$(OPENROAD) flow/tanager_rob/eco.tcl)
 
 build/tanager_rob/final.odb: $(FINAL_SOURCE) $(TOP_COMMON) flow/tanager_rob/final.tcl flow/stream.py FORCE
