@@ -55,3 +55,6 @@ tanager_rob-final-2,be0f695,tanager_rob,final,46.9,0.0,-5.3,,0,83316.9,9128.1,"r
 tanager_rob-eco-2,uncommitted,tanager_rob,13_eco,,,,,,83316.9,,"targeted ECO on route-12, 8 threads: 23 drivers to SLVT and 13 buffers for slew (pins held to 310 ps), 22 delay cells for hold under 5 ps at FF; 35 new cells, 69 nets routed again; detailed route met DRT-1231 in its third pass in rounds 1 and 2 (response_merge lane[0] headers write_data[32] SI, then entry[2].value[34] SE), round 3 passed that pass but stayed at 216 violations from its fourth pass to its 64th, and its DRC report was not written (an unsubstituted path); 35 GB; not used"
 tanager_rob-route-13,c1c9f97,tanager_rob,11_route,48.1,0.0,0.3,,0,83316.9,9248.5,"detailed route of route-11 with the ECO plan of route-12 made first (23 SLVT swaps, 13 slew buffers, 22 delay cells; 35 new cells, legalized within 2.6 um of their places); 67 minutes on 8 threads, 23,243 violations after the first pass and 0 at the end; own extraction: SS setup +48.1 ps, hold +4.8, +5.8 and +0.3 ps at SS, TT and FF; 28 pins over 320 ps at SS, 25 of them lane 2's clock gate test enables (worst 384.5 ps), 3 the plan's own BUFx4f buffers on nets to partition pins; port skew 50.7 ps at SS"
 tanager_rob-final-3,c1c9f97,tanager_rob,final,48.1,0.0,0.25,,0,83316.9,9131.3,"route-13 (ECO plan routed afresh); sign-off of every check in about 38 minutes on 8 threads: 27 passed, electrical open on slew (24 pins over 320 ps at SS, 21 at TT, 25 at FF, worst 384.5 ps, lane 2's clock gate test enables), slack failed only on the pending hold row that nothing fell under; with that row taken out, --only slack,electrical: slack passes and electrical is open; setup +48.1 ps at SS, hold +0.25 ps at FF (scan_in[39] to u_vault3), +4.9 ps at SS, in both modes; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 50.7 ps, clock slew 45.3 ps at TT, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +12.8 ps, FF hold +5.6 ps"
+tanager_rob-eco-plan-2,af92ec1,tanager_rob,13_eco_plan,,,,,,83316.9,,"second round of the ECO plan, read from route-13 in 4 minutes on 8 threads: slew held to 288 ps with partition pins at the kit's 320 ps, 36 SLVT swaps, 106 buffers on 25 nets (groups of 20 um with a buffer each and repeaters at most 70 um apart, or a buffer beside a weak driver), 214 delay cells (hold to 5 ps, 8 ps where setup at SS has 60 ps to spare); 356 edits, 414 with the first round"
+tanager_rob-route-14,af92ec1,tanager_rob,11_route,50.5,0.0,4.2,,0,83316.9,9276.5,"detailed route of route-11 with both plan rounds made first (355 new cells, 320.6 um of legalizer displacement in all); 72 minutes on 8 threads, 23,537 violations after the first pass and 0 at the end; own extraction: SS setup +50.5 ps, hold +23.1, +16.0 and +4.2 ps at SS, TT and FF; no pin over its slew limit, no partition input pin over 320 ps (13 in route-13, up to 817 ps); port skew 49.2 ps at SS"
+tanager_rob-final-4,af92ec1,tanager_rob,final,50.5,0.0,3.9,,0,83316.9,9159.2,"route-14; sign-off of every check in 46 minutes on 8 threads: SIGNOFF PASS, 29 passed, in both modes; setup +50.5 ps at SS, hold +3.9 ps at FF, +22.8 ps at SS; worst slew 291.2 ps at SS; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 49.2 ps, clock slew 43.9 ps at TT, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +16.1 ps, hold +23.8 ps, FF hold +6.1 ps"

@@ -8,7 +8,7 @@ alone. The partition is read from its routed views, and its GDS is merged into t
 
 .. image:: tanager_rob_route.png
 
-The picture is of tanager_rob-final-3.
+The picture is of tanager_rob-final-4.
 
 Power grid
 ----------
@@ -152,6 +152,115 @@ the plan's own buffers on nets to the partitions' test_mode and cfg_ordered pins
 BUFx4f midway drives 112 fF of wire to pins 145 um apart. The plan sized its slew buffers for
 the branch, not for what the branch becomes once it is routed afresh.
 
+ECO plan, second round
+----------------------
+
+The misses of tanager_rob-route-13 were read in a session on its routed database and extraction
+(scratch scripts, not kept). The lane 2 test enable net9307 is the wire's fault, not the
+driver's: the BUFx16f's output slew is 40 ps and the far pins, 57 um away at the other side of
+a 57 x 25 um cloud of 68 pins, reach 373 ps at SS. The plan's BUFx4f buffers on the partition
+nets were both: 370 ps at their outputs, and up to 817 ps at the partitions' test_mode pins
+220 to 250 um away. The partitions' Liberty gives their input pins no slew limit, so sign-off
+did not count those; 13 partition pins were over 320 ps in all, while the partition was closed
+with a BUFx2 driving each input. Lane 2's test enables were under 310 ps in route-12 and up to
+384.5 ps in route-13, so a margin alone would not hold them.
+
+eco.tcl's slew repair was rewritten for the second round:
+
+- A pin counts from 288 ps (0.9 of the kit's 320 ps) in planning, partition pins included.
+- A driver of a pin over that takes the SLVT flavour of its cell, as before.
+- A net whose pins are slower than the driver by more than 120 ps is the wire's fault, and is
+  looked at from 250 ps on. Its pins are split into groups of at most 20 um a side and 32
+  pins, and each group that lies over 25 um from the driver or holds a pin over 288 ps gets a
+  BUFx4f at its middle, with repeaters at most 70 um apart from the driver to it. A net
+  whose pins follow a slow driver gets a buffer beside the driver.
+- Hold takes endpoints to 8 ps where setup at SS has 60 ps to spare, and to 5 ps elsewhere.
+- ``make tanager_rob-eco-plan`` now reads a route that carries the plan so far. It checks that
+  the route holds as many plan cells as the plan, and writes the earlier rounds followed by
+  the new one. New cells get exact names (eco_insert in flow/tanager_rob/eco_edits.tcl), so
+  that a repeater can name the buffer it drives.
+
+The round took 4 minutes on 8 threads. It holds 36 swaps, 106 buffers on 25 nets and 214 delay
+cells: 356 edits, 414 with the first round's. Among them, each partition pin of the
+test_mode and cfg_ordered nets has its own buffer with up to three repeaters, and net9307 has
+three groups with a buffer each.
+
+tanager_rob-route-14 made both rounds' 355 new cells on the global route database (all placed
+by the legalizer's first move, 320.6 um of displacement in all) and routed in 72 minutes on 8
+threads: 23,537 violations after the first pass, and 0 at the end. Its own extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+     - Port skew (ps)
+   * - SS
+     - +50.5
+     - +23.1
+     - 49.2
+   * - TT
+     - +195.8
+     - +16.0
+     - 43.0
+   * - FF
+     - +274.0
+     - +4.2
+     - 39.4
+
+No pin is over its slew limit at any corner (28 in route-13) and no partition input pin is over
+320 ps (13 in route-13, the worst 817 ps). The top has 51,138 cells (9,276.5 um2 of cell area).
+
+Sign-off of tanager_rob-final-4
+-------------------------------
+
+One run of every check, with the figures recorded, took 46 minutes on 8 threads, on commit
+af92ec1 with the pending slew row taken out (the pending list is now empty)::
+
+    signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --record
+    SIGNOFF PASS tanager_rob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - Passes in both modes. Setup +50.5 ps at SS (+195.3 ps at TT, +274.1 ps at FF); hold
+       +3.9 ps at FF, +22.8 ps at SS and +16.0 ps at TT. scan_shift setup +817.0 ps at SS
+   * - electrical
+     - Passes: 0 pins over the slew or capacitance limits at any corner in either mode; the
+       worst slew is 291.2 ps at SS (a clock gate copy's enable in response_merge) and 251.5
+       ps at FF
+   * - ir
+     - Passes: 1.90% on VDD and 1.89% on VSS against 2.0%
+   * - clocks
+     - Passes: core_clk port skew 49.2 ps at SS against 58.8 ps, clock slew 43.9 ps at TT
+   * - drc
+     - Passes: 0 violations on the 177 of 885 windows that the deck samples; 788,650 markers
+       in the 17 rules that stock blocks break too
+   * - the rest
+     - Pass: lock, size, design, equiv, structure, bench, coverage, mutants, crossings,
+       placement, gatesim, power (288.7 mW), lvs, parasitics, corners, grid, rtl, macros,
+       exceptions, constrained, sdc, routing, levels and goals
+
+Against tanager_rob-final-3, slew went from 24 pins over at SS (worst 384.5 ps) to none, and
+hold at FF from +0.25 ps to +3.9 ps.
+
+The own checks on the same layout:
+
+- Flat timing (``make flat-timing``): SS func setup +16.1 ps and hold +23.8 ps, FF func hold
+  +6.1 ps, scan_shift setup +817.0 ps and hold +30.6 ps at SS and +8.1 ps at FF, every
+  partition port group positive. The tightest are vault inputs into u_vault2 at +16.1 ps
+  setup at SS, and vault inputs into u_vault1 at +17.8 ps hold at FF.
+- Targets (``make check-targets-top``): channels 4.32 um, 0.1% SLVT of 51,138 cells, 41
+  chains of 154 to 377 flops, no signal above M7.
+- Scan shift simulation (``make scan-sim-tanager_rob CHECK_STAGE=final``): 89 chains, 0
+  failures, with both plan rounds' delay cells on the scan paths.
+- Own drop estimate (``make tanager_rob-ir``): 1.89% on each rail.
+- The route stage's own partition pin report: no partition input pin over 320 ps.
+
 Sign-off of tanager_rob-final-3
 -------------------------------
 
@@ -264,16 +373,12 @@ The own checks on the same layout:
 Open
 ----
 
-- Slew at 24 pins, nearly all of them lane 2's clock gate test enables on one net that the
-  fresh route lengthened. A second plan, taken from tanager_rob-route-13, needs buffers sized
-  for the routed load and placed beside the far pins, and eco.tcl's plan mode then has to
-  start from a route that already carries the first plan, which it refuses today. The test
-  enable nets are marginal in every route (lane 3 in route-12, lane 2 in route-13), and a
-  larger slew margin on them at global route may be the lasting cure; neither was run.
-- Hold at FF is met by 0.25 ps (scan_in[39] to u_vault3). Sign-off's figure and the flow's
-  own extraction agree within 0.1 ps here.
+- Hold at FF is met by 3.9 ps. Routes of the same global route moved hold by up to 5 ps at
+  endpoints that no edit touched, so a new route may need another plan round.
 - The drop margin is small (1.90% against 2.0%). It is set by the distance from each
   partition's centre to the nearest bump column of each rail.
 - The partitions' clock pins are not alike after routing: at global route u_vault0 and
   u_vault3 were 12 to 17 ps after u_vault1 and u_vault2 at SS.
 - The port budgets have not been rebudgeted from the flat figures.
+- The plan names cells that the global route stage's repair made (place*, wire*), so it holds
+  only for a global route database equal to this one.

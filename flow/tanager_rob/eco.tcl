@@ -111,7 +111,7 @@ proc pin_xy {pin} {
 
 # SLEW
 # The limit is held under Liberty's for this session only, so that the next route does not put a
-# pin back over it: routes of the same global route differed by up to 80 ps at the far pins of a
+# pin back over it: routes of the same global route differed by over 70 ps at the far pins of a
 # long net. The partitions' pins, which have no limit in their Liberty, are held to the kit's.
 set slew_limit 320.0                    ;# ps, the kit's max_transition
 set slew_target [expr {$slew_limit * 0.9}]

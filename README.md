@@ -13,10 +13,9 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 Figures name the run that made them; runs/runs.csv has every judged run. Function figures come
 from sign-off's function checks at commit cef8c1b, the RTL freeze's first change.
 
-The design is **not signed off**. rob_vault gives SIGNOFF PASS (runs/rob_vault_signoff.rst). The
-top is routed to GDS with setup and hold met at every corner in both modes and IR drop within
-its limit; its sign-off is open on slew alone, at 24 pins at SS and 25 at FF, up to 384.5 ps
-against 320 ps (runs/tanager_rob_route.rst). This stands in signoff/pending.
+Both levels give SIGNOFF PASS: rob_vault (runs/rob_vault_signoff.rst) and tanager_rob, with
+its four rob_vault placements, in both modes at SS, TT and FF (tanager_rob-final-4,
+runs/tanager_rob_route.rst). Nothing stands in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,23 +26,23 @@ against 320 ps (runs/tanager_rob_route.rst). This stands in signoff/pending.
 | Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at cef8c1b |
 | Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at cef8c1b |
 | rob_vault setup SS, hold FF | no miss | +69.6 ps, +7.5 ps | rob_vault-final-1 |
-| tanager_rob setup SS, hold FF | no miss | +48.1 ps, +0.25 ps (both modes) | tanager_rob-final-3 |
-| Flat setup SS, hold SS and FF, func | no miss | +12.8 ps, +14.3 ps, +5.6 ps; every partition port group positive | `make flat-timing` on rob_vault-final-1 and tanager_rob-final-3 |
-| Flat scan_shift, SS and FF | no miss | setup +818.2 ps, hold +28.0 and +7.2 ps | `make flat-timing` on tanager_rob-final-3 |
-| Port skew, core_clk, SS | at most 58.8 ps | 14.0 (rob_vault), 50.7 (tanager_rob) | rob_vault-final-1, tanager_rob-final-3 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.61% VDD, 0.83% VSS; 1.90% VDD, 1.89% VSS | rob_vault-final-1, tanager_rob-final-3 |
-| Power, workload at TT | | 62.1 mW a partition, 288.7 mW in all | rob_vault-final-1, tanager_rob-final-3 |
-| DRC, LVS | clean | 0 and clean at both levels (top deck on 177 of 885 windows) | rob_vault-final-1, tanager_rob-final-3 |
+| tanager_rob setup SS, hold FF | no miss | +50.5 ps, +3.9 ps (both modes) | tanager_rob-final-4 |
+| Flat setup SS, hold SS and FF, func | no miss | +16.1 ps, +23.8 ps, +6.1 ps; every partition port group positive | `make flat-timing` on rob_vault-final-1 and tanager_rob-final-4 |
+| Flat scan_shift, SS and FF | no miss | setup +817.0 ps, hold +30.6 and +8.1 ps | `make flat-timing` on tanager_rob-final-4 |
+| Port skew, core_clk, SS | at most 58.8 ps | 14.0 (rob_vault), 49.2 (tanager_rob) | rob_vault-final-1, tanager_rob-final-4 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.61% VDD, 0.83% VSS; 1.90% VDD, 1.89% VSS | rob_vault-final-1, tanager_rob-final-4 |
+| Power, workload at TT | | 62.1 mW a partition, 288.7 mW in all | rob_vault-final-1, tanager_rob-final-4 |
+| DRC, LVS | clean | 0 and clean at both levels (top deck on 177 of 885 windows) | rob_vault-final-1, tanager_rob-final-4 |
 | Partition utilization, outline | 56%, twice as wide as tall | 55.9% at the floorplan; core 141.26 x 70.74 um, die 143.42 x 72.90 um | rob_vault-final-1 |
-| Top outline | | core 586.66 x 142.02 um, die 589.25 x 144.72 um | tanager_rob-final-3 |
+| Top outline | | core 586.66 x 142.02 um, die 589.25 x 144.72 um | tanager_rob-final-4 |
 | Channels between partitions | at most 10 um | 4.32 um | `make check-targets-top` |
 | Partition size | about 20,000 cells | 17,602 logic cells, 24,345 in all | rob_vault synthesis |
 | Top size | ceiling 39,000 cells | 38,352 without buffers and ties, 40,640 in all | tanager_rob synthesis at cef8c1b |
-| SLVT share | at most 25% of cells | 0.1% (rob_vault), 0.1% (tanager_rob, 23 cells of the ECO plan) | `make check-routing-rob_vault`, `make check-targets-top` on tanager_rob-final-3 |
-| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top, 41 own of 154 to 377 | `make scan-sim-tanager_rob` on the final netlists (tanager_rob-final-3) |
+| SLVT share | at most 25% of cells | 0.1% (rob_vault), 0.1% (tanager_rob, 59 cells of the ECO plan) | `make check-routing-rob_vault`, `make check-targets-top` on tanager_rob-final-4 |
+| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top, 41 own of 154 to 377 | `make scan-sim-tanager_rob` on the final netlists (tanager_rob-final-4) |
 | Routing layers | M2 to M6 partition, M2 to M7 top, M8 and M9 power | met | both targets checks |
-| Slew, top | at most 320 ps | **24 pins over at SS, 25 at FF, worst 384.5 ps** (lane 2 clock gate test enables) | tanager_rob-final-3 |
-| Sign-off | SIGNOFF PASS on both levels | rob_vault PASS, tanager_rob open (slew) | runs/rob_vault_signoff.rst, runs/tanager_rob_route.rst |
+| Slew, top | at most 320 ps | 0 pins over; worst 291.2 ps at SS; partition input pins at most 320 ps (route stage report) | tanager_rob-final-4 |
+| Sign-off | SIGNOFF PASS on both levels | rob_vault PASS, tanager_rob PASS (29 checks) | runs/rob_vault_signoff.rst, runs/tanager_rob_route.rst (tanager_rob-final-4) |
 
 ## RTL freeze
 
