@@ -53,6 +53,7 @@ SKEW_SCRIPT = flow/kit.tcl flow/rob_vault/settings.tcl flow/tanager_rob/settings
 
 $(PARTITION_CLOCK): $(SKEW_SCRIPT) constraints/rob_vault.func.sdc FORCE
 	@test -n "$(PARTITION_CLOCK_DB)" || { echo "FAIL: the partition has no clock tree database yet"; exit 1; }
+	@mkdir -p $(@D)
 	$(call run_top_stage,0_partition_clock,$(PARTITION_CLOCK_DB) $(PARTITION_SPEF),SKEW_SIDE=partition \
 		SKEW_DB=$(PARTITION_CLOCK_DB) SKEW_SPEF=$(PARTITION_SPEF) SKEW_TABLE=$@ $(OPENROAD) flow/tanager_rob/clock_skew.tcl)
 
