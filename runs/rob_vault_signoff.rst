@@ -48,3 +48,9 @@ Its figures are those below (setup +69.6 ps, hold +7.5 ps, 62.1 mW).
 
 Not judged here: antennas (the kit has no antenna rules), and paths between the partition and
 the top, which only flat timing sees (runs/flat_timing.rst).
+
+A full run of every check on the same layout at commit 90777bf, without ``--record``, took 17
+minutes on 4 threads and gave ``SIGNOFF PASS rob_vault: 28 passed``, with the figures above
+(setup +69.6 ps, hold +7.5 ps, port skew 14.0 ps at SS, IR 0.61% and 0.83%, 62.1 mW). The
+partition was also built again from a clean clone (runs/tanager_rob_route.rst, Rebuild from a
+clean clone), and its layout and views came out the same.

@@ -261,6 +261,39 @@ The own checks on the same layout:
 - Own drop estimate (``make tanager_rob-ir``): 1.89% on each rail.
 - The route stage's own partition pin report: no partition input pin over 320 ps.
 
+Rebuild from a clean clone
+--------------------------
+
+Since the plan names cells that the global route stage's repair made, both levels were built
+again from clean clones of the repository on 8 threads, and each stage's database was compared
+with the working build's by a list of every cell's name, master, place, orientation and
+status, and every net's pins (a scratch OpenROAD script, not kept):
+
+- rob_vault, from synthesis, at commit 90777bf: the global route database is the same as the
+  working build's, cell for cell and net for net (55,397 lines), and so is the final
+  database (169,157 lines). The SPEF is the same but for its date line, the GDS the same
+  but for the library's and structures' dates, and the LEF and the Liberty at SS, TT and FF are the same byte for byte.
+  Synthesis to the views took 56 minutes, beside the top's rebuild.
+- tanager_rob, from synthesis with the partition's build copied in, at commit af92ec1: the
+  synthesized netlist has the same SHA-256, and the detailed placement and global route
+  databases are the same as the working build's (107,659 lines for the global route). The
+  detailed route stage then made both plan rounds, 355 new cells, with no placement error,
+  and routed to 0 violations through the same counts pass by pass. The final database is
+  the same (1,095,650 lines), the netlist has the same SHA-256, the DEF is the same byte for
+  byte, the SPEF is the same but for its date line and the GDS the same but for its dates.
+  The rebuild took 129 minutes, the detailed route 91 of them, beside the partition's
+  rebuild. It first stopped at the partition clock table, whose folder only earlier builds
+  had made; the make rule was then mended (90777bf) and the build went on from there.
+
+This is not a run of ``make signoff``, which was not run from end to end.
+
+Hand-off
+--------
+
+``make handoff`` on tanager_rob-final-4 and rob_vault-final-1 wrote 19 files in 7 minutes on 4
+threads into build/release/handoff: each level's GDS, LEF, Liberty at SS, TT and FF, netlist,
+SPEF and the SDC of each mode, with a SHA-256 manifest and the commit.
+
 Sign-off of tanager_rob-final-3
 -------------------------------
 

@@ -72,7 +72,8 @@ Other targets: `make rob_vault-dpl` and `make tanager_rob-dpl` (flow to detailed
 rob_vault-final` and `make tanager_rob-final` (to GDS), `make signoff` (both levels to GDS,
 sign-off's full run on each and the own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF
 and SDC of both levels), `make model` (Murphi models), `make tanager_rob-ir` (the flow's own drop
-estimate of the top from the bump plan), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
+estimate of the top from the bump plan), `make tanager_rob-eco-plan` (a round of the top's ECO plan,
+read from its routed database, for the next detailed route), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
 `make xprop`, `make flat-timing` (these four read the final databases, or the stage that
 CHECK_STAGE names). build/ holds every result; a stage reruns when the content of its inputs
 changes.
