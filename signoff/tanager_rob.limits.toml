@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 26000
+cells = 45000
 
 [limits]
 ir_drop_pct = 2.0
@@ -68,3 +68,7 @@ min = 217.6
 [[goal]]
 figure = "bench_head_latency_cycles"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+max = 85300
