@@ -67,7 +67,7 @@
       "+test=smoke",
       "+test=mixed +seed=1",
       "+test=modes +seed=2",
-      "+test=heads",
+      "+test=heads +then=staging",
       "+test=tagstall",
       "+test=nocredit",
       "+test=core_reset +seed=3",

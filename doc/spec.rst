@@ -126,11 +126,11 @@ Sizing parameters
      - 32 per link
      - Four partitions times eight credits, so the queue never fills
    * - Header FIFO depth
-     - 16
-     - Headers pile up only while the link layer holds rsp_ready low, when the port is the
-       limit anyway. With rsp_ready high the most held in any bench run was 11 (tagstall).
-       Sixteen headers cover at most 64 beats, so staging addresses only the lower half of
-       its macros. Down from 32 to bring the top under the size ceiling
+     - 32
+     - Headers pile up only while the link layer holds rsp_ready low. Staging holds 128
+       beats, which is 32 responses of 128 bytes, so 32 headers let staging fill with the
+       largest responses. With rsp_ready high the most held in any bench run was 11
+       (tagstall)
    * - Stream length
      - 255 cycles
      - A lane that has been busy this long, with no gap of eight idle cycles, takes the
@@ -147,39 +147,37 @@ flops, clock gates and ties). Halving ORDER_DEPTH to 32 would remove about half 
 lists' 7,300 cells and take the partition further from the estimate, so ORDER_DEPTH stays at 64.
 
 The top had 37,596 cells at first synthesis. The lanes that keep a vault at full rate beside
-other traffic (eight beats each) brought it to 42,457 cells without buffers and ties, over the
-sign-off size check's ceiling of 1.5 times the locked 26,000 (39,000). The fix of the tag
-credit loop added 857 cells. Two changes then brought the top to 37,896 cells without buffers
-and ties (40,246 with them, 15,218 of them flops):
+other traffic (eight beats each) brought it to 42,457 cells without buffers and ties, and the fix
+of the tag credit loop added 857. The head of every flop FIFO is now an AND-OR over the decoded
+read pointer. The priority chain that it replaced mapped to about 1,500 more cells, most of them
+in the lanes and the tag queues. Fewer lane beats were tried as well. Seven beats, with the top
+keeping back one credit pulse after reset, mapped to more cells than eight and lost readout
+cycles in tagstall, so the lanes stay at eight beats.
 
-- The header FIFO holds 16 headers instead of 32, and staging addresses 64 entries instead
-  of 128 (Sizing parameters).
-- The head of every flop FIFO is an AND-OR over the decoded read pointer. The priority chain
-  that it replaced mapped to about 1,500 more cells, most of them in the lanes and the tag
-  queues.
-
-Fewer lane beats were tried as well. Seven beats, with the top keeping back one credit pulse
-after reset, mapped to more cells than eight and lost readout cycles in tagstall. The lanes
-stay at eight beats.
+For a while the header FIFO held 16 headers, so that the top stayed under a size ceiling of
+39,000 cells, and staging then addressed only 64 of its 128 entries. A cell count is an
+estimate, and the planned top size is now 45,000 cells (a ceiling of 67,500), so the header
+FIFO is back at 32 and staging fills all four macros. The top synthesizes to 41,738 cells
+without buffers and ties (44,302 with them, 16,446 of them flops).
 
 .. list-table:: Top cells without buffers and ties, by unit
    :header-rows: 1
 
    * - Unit
-     - Before
-     - After
+     - 16 headers
+     - 32 headers
    * - response_merge
-     - 31,603
      - 28,380
+     - 31,576
    * - tag_return
-     - 5,860
      - 5,191
+     - 5,170
    * - response_port
      - 1,727
      - 1,727
    * - staging_fifo
-     - 1,553
      - 884
+     - 1,551
    * - status_sync
      - 1,296
      - 1,296
@@ -187,8 +185,8 @@ stay at eight beats.
      - 418
      - 418
    * - Total
-     - 42,457
      - 37,896
+     - 41,738
 
 Both partition parameters are fixed in the partition's RTL, because the hardened block is
 instantiated without parameter overrides.
@@ -281,7 +279,7 @@ its hold. The granted beat's last flag puts the lane FIFO's read mux on the gran
 the holds, a streaming lane (Stream length) goes first in every cycle in which it was not
 granted, which gives a vault at full rate its beat every other cycle while lightly loaded
 vaults burst beside it. A response's first beat can be written only when a header FIFO entry
-is free. Sixteen headers cover at most 64 beats, so staging never fills first. Two vaults at
+is free. 32 headers cover at most 128 beats, so staging never fills first. Two vaults at
 full rate give one beat per cycle, which is exactly what the port carries, so neither the
 write side nor the read side may lose a cycle to its own handshakes.
 
@@ -378,6 +376,24 @@ and the top's registers share one mean arrival. The vault ports go straight from
 into the partitions, where the top has no rows for hold buffers. The spread left over the four
 positions goes into the partition's vault constraints, as a negative minimum input delay and a
 larger maximum output delay, and the partition repairs its own hold.
+
+Port budgets
+------------
+
+One constraint set serves the partition at all four positions. Each port group has a maximum
+and a minimum delay outside the partition, counted from the mean clock arrival at the
+partition's registers. The first budgets gave the top edge 60% of the period and the vault edge
+the top's 470 ps. They were rebudgeted once, from flat timing of both routed levels with
+extracted parasitics (Port budget record).
+
+The rule shares each group's flat slack equally between the partition and the top. With the
+partition timed alone under its old budget, its slack through the group is the partition's
+share, and the flat slack less that share is the top's. The new maximum delay is the old one
+plus the partition's setup slack at SS less half the flat setup slack at SS, so that the
+partition, unchanged, would keep exactly half. The minimum delay moves the same way with hold
+slack. One number serves both corners, so the shift is taken from whichever corner leaves the
+larger of the two smaller shares, which is FF in every group. Each mode gets its own budgets by
+the same rule. A second rebudget would need the same review as a change of architecture.
 
 Resets
 ------

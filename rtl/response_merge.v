@@ -14,7 +14,7 @@ module response_merge (
 
     // Staging write
     output reg         write_valid,
-    output reg [5:0]   write_address,
+    output reg [6:0]   write_address,
     output reg         write_last,
     output reg [255:0] write_data,
     input              entry_freed,
@@ -68,17 +68,17 @@ module response_merge (
   endgenerate
 
   // HEADER ROOM
-  // Header FIFO entries are counted when a response reserves them. 16 headers
-  // cover at most 64 beats, so the header limit always binds before staging
+  // Header FIFO entries are counted when a response reserves them. 32 headers
+  // cover at most 128 beats, so the header limit always binds before staging
   // fills and staging entries need no check of their own.
-  reg  [5:0] headers_reserved;      // 0 to 16
+  reg  [5:0] headers_reserved;      // 0 to 32
   reg        header_release;        // head_pop one cycle late, off the rsp_ready path
   reg  [7:0] entries_reserved;      // kept for the overflow check only
 
   wire       reserve      = |(grant & beat_first);
   wire       reserve_four = |(grant & beat_first & beat_size);
   wire [5:0] headers_kept = headers_reserved - {5'd0, header_release};
-  wire       header_room  = reserve ? headers_kept < 6'd15 : headers_kept < 6'd16;   // for the next cycle
+  wire       header_room  = reserve ? headers_kept < 6'd31 : headers_kept < 6'd32;   // for the next cycle
 
   always @(posedge clk)
     if (!rst_n) begin
@@ -146,9 +146,9 @@ module response_merge (
 
   flop_fifo #(
       .WIDTH         (2),
-      .DEPTH         (16),
-      .POINTER_WIDTH (4),
-      .COUNT_WIDTH   (5)
+      .DEPTH         (32),
+      .POINTER_WIDTH (5),
+      .COUNT_WIDTH   (6)
   ) read_order (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -164,25 +164,25 @@ module response_merge (
   assign port_lane = {4{~read_empty}} & (4'd1 << read_partition);
 
   // RESERVATION
-  reg  [5:0]  allocate_pointer;
-  reg  [23:0] next_entry;          // lane N in slice N
+  reg  [6:0]  allocate_pointer;
+  reg  [27:0] next_entry;          // lane N in slice N
 
-  wire [5:0] lane_entry =
-      ({6{grant[0]}} & next_entry[5:0])   | ({6{grant[1]}} & next_entry[11:6]) |
-      ({6{grant[2]}} & next_entry[17:12]) | ({6{grant[3]}} & next_entry[23:18]);
-  wire [5:0] entry = reserve ? allocate_pointer : lane_entry;
+  wire [6:0] lane_entry =
+      ({7{grant[0]}} & next_entry[6:0])   | ({7{grant[1]}} & next_entry[13:7]) |
+      ({7{grant[2]}} & next_entry[20:14]) | ({7{grant[3]}} & next_entry[27:21]);
+  wire [6:0] entry = reserve ? allocate_pointer : lane_entry;
 
   integer k;
   always @(posedge clk)
     if (!rst_n) begin
-      allocate_pointer <= 6'd0;
-      next_entry       <= 24'd0;
+      allocate_pointer <= 7'd0;
+      next_entry       <= 28'd0;
     end else begin
       if (reserve)
-        allocate_pointer <= allocate_pointer + (reserve_four ? 6'd4 : 6'd2);
+        allocate_pointer <= allocate_pointer + (reserve_four ? 7'd4 : 7'd2);
       for (k = 0; k < 4; k = k + 1)
         if (grant[k])
-          next_entry[6*k +: 6] <= entry + 6'd1;
+          next_entry[7*k +: 7] <= entry + 7'd1;
     end
 
   // WRITE REGISTER
@@ -224,9 +224,9 @@ module response_merge (
   // HEADER FIFO
   flop_fifo #(
       .WIDTH         (66),
-      .DEPTH         (16),
-      .POINTER_WIDTH (4),
-      .COUNT_WIDTH   (5)
+      .DEPTH         (32),
+      .POINTER_WIDTH (5),
+      .COUNT_WIDTH   (6)
   ) headers (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -254,9 +254,9 @@ module response_merge (
   always @(posedge clk)
     if (rst_n && reset_seen) begin
       assert ((grant & (grant - 4'd1)) == 4'd0);
-      assert (entries_reserved <= 8'd64);
-      assert (!(reserve && headers_reserved == 6'd16));
-      assert (headers_reserved <= 6'd16);
+      assert (entries_reserved <= 8'd128);
+      assert (!(reserve && headers_reserved == 6'd32));
+      assert (headers_reserved <= 6'd32);
       assert (!(head_pop && header_empty));
     end
 

@@ -1,11 +1,11 @@
-// Staging buffer of 64 beats, read in order as the head response's beats arrive.
+// Staging buffer of 128 beats, read in order as the head response's beats arrive.
 module staging_fifo (
     input          clk,
     input          rst_n,
 
     // Write side
     input          write_valid,
-    input  [5:0]   write_address,
+    input  [6:0]   write_address,
     input          write_last,
     input  [255:0] write_data,
 
@@ -23,8 +23,7 @@ module staging_fifo (
 );
 
   // MACROS
-  // Sixteen headers cover at most 64 beats, so only the lower half of each macro is used.
-  reg  [5:0] read_pointer;
+  reg  [6:0] read_pointer;
   reg        head_ready;           // entry at read_pointer is written
   reg        head_last;
   wire       read = head_ready && port_room;
@@ -35,10 +34,10 @@ module staging_fifo (
       sram_2p_128x64 memory (
           .clk           (clk),
           .read_enable   (read),
-          .read_address  ({1'b0, read_pointer}),
+          .read_address  (read_pointer),
           .read_data     (beat_data[64*m +: 64]),
           .write_enable  (write_valid),
-          .write_address ({1'b0, write_address}),
+          .write_address (write_address),
           .write_data    (write_data[64*m +: 64])
       );
     end
@@ -48,12 +47,12 @@ module staging_fifo (
   assign response_read = read && head_last;
 
   // ENTRY FLAGS
-  reg  [63:0] written;
-  reg  [63:0] last_flag;
+  reg  [127:0] written;
+  reg  [127:0] last_flag;
 
   always @(posedge clk)
     if (!rst_n)
-      written <= 64'd0;
+      written <= 128'd0;
     else begin
       if (write_valid)
         written[write_address] <= 1'b1;
@@ -69,15 +68,15 @@ module staging_fifo (
   // head_ready and head_last are kept one cycle ahead so that the macro's read
   // enable comes straight from flops. An entry written in this cycle can be
   // read in the next one, never in the same one.
-  wire [63:0] written_after = {written[0], written[63:1]};
-  wire [63:0] last_after    = {last_flag[0], last_flag[63:1]};
-  wire [5:0]  next_pointer  = read_pointer + 6'd1;
-  wire        write_here    = write_valid && write_address == read_pointer;
-  wire        write_next    = write_valid && write_address == next_pointer;
+  wire [127:0] written_after = {written[0], written[127:1]};
+  wire [127:0] last_after    = {last_flag[0], last_flag[127:1]};
+  wire [6:0]   next_pointer  = read_pointer + 7'd1;
+  wire         write_here    = write_valid && write_address == read_pointer;
+  wire         write_next    = write_valid && write_address == next_pointer;
 
   always @(posedge clk)
     if (!rst_n) begin
-      read_pointer <= 6'd0;
+      read_pointer <= 7'd0;
       head_ready   <= 1'b0;
     end else if (read) begin
       read_pointer <= next_pointer;

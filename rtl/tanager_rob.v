@@ -258,7 +258,7 @@ module tanager_rob (
 
   // MERGE
   wire         write_valid;
-  wire [5:0]   write_address;
+  wire [6:0]   write_address;
   wire         write_last;
   wire [255:0] write_data;
   wire         entry_freed;

@@ -87,6 +87,8 @@ module tanager_rob_tb;
 
   // RUN OPTIONS
   string test_name = "smoke";
+  string then_name = "";                // a second test after the first, on the same traffic state
+  string run_name;
   int seed = 0;
   real core_period = 1.176;
   real fabric_period = 2.5;
@@ -1926,19 +1928,116 @@ module tanager_rob_tb;
     check_counters("workload");
   endtask
 
+  function automatic int slots_freed();
+    int total = 0;
+    foreach (model.credited[v, l]) total += model.credited[v][l];
+    return total;
+  endfunction
+
+  // The link layer holds rsp_ready low while every vault completes twelve 128-byte reads,
+  // three on each link, and releases it only once the quadrant has gone quiet. Spread over
+  // the links, the reads stay clear of the eight tag credits per link.
+  task automatic test_staging();
+    localparam int READS = 12;
+    localparam int STAGED = 32;         // four-beat responses that fill the 128 staging beats
+    read_plan plans [$];
+    longint first_beats [$];
+    longint last_beats [$];
+    longint responses_before;
+    int freed_before;
+    int freed;
+    int last_freed;
+    int quiet = 0;
+    longint release_cycle;
+    longint span;
+
+    configure(4'h5);
+    rsp_ready_pct = 0;
+    tag_ready_pct = '{default: 100};
+    cycles(4);
+    freed_before = slots_freed();
+    responses_before = model.total_responses;
+    for (int v = 0; v < 4; v++)
+      for (int i = 0; i < READS; i++) begin
+        read_plan plan = make_plan(v, i % 4, 1'b1);
+        push_plan(plan);
+        plans.push_back(plan);
+      end
+    wait_allocated(plans, 200, "staging");
+
+    // youngest first, so the heads of links 0 and 2 complete last
+    for (int v = 0; v < 4; v++)
+      for (int i = READS - 1; i >= 0; i--) begin
+        if (i % 2) send_halves_swapped(plans[READS * v + i]);
+        else send_in_order(plans[READS * v + i]);
+      end
+
+    // quiet: every flit sent and no slot freed for 100 cycles
+    last_freed = slots_freed();
+    for (int t = 0; t < 3000 && quiet < 100; t++) begin
+      cycles(1);
+      freed = slots_freed();
+      quiet = controllers_idle() && freed == last_freed ? quiet + 1 : 0;
+      last_freed = freed;
+    end
+    if (quiet < 100) model.fail("staging: the quadrant did not go quiet with rsp_ready low");
+
+    // With rsp_ready low a slot is freed only for a response that the top holds whole.
+    freed = slots_freed() - freed_before;
+    $display("staging: %0d of %0d reads left the partitions with rsp_ready low", freed, plans.size());
+    if (model.total_responses != responses_before)
+      model.fail("staging: a response left while rsp_ready was low");
+    if (!rsp_valid) model.fail("staging: rsp_valid low with responses held");
+    if (freed < STAGED)
+      model.fail($sformatf("staging: only %0d responses held with rsp_ready low, expected at least %0d", freed, STAGED));
+    if (freed >= plans.size())
+      model.fail("staging: every read left its partition, so nothing waited for room");
+
+    // the responses already held leave back to back
+    release_cycle = cycle;
+    meter_clear();
+    meter_start = cycle;
+    meter_on = 1'b1;
+    rsp_ready_pct = 100;
+    wait_finished(plans, 2000, "staging");
+    meter_on = 1'b0;
+    foreach (plans[i]) begin
+      read_record record = model.find(plans[i].header);
+      if (record == null || !record.finished) continue;
+      first_beats.push_back(record.first_beat_cycle);
+      last_beats.push_back(record.last_beat_cycle);
+    end
+    first_beats.sort();
+    last_beats.sort();
+    if (last_beats.size() >= STAGED) begin
+      span = last_beats[STAGED - 1] - first_beats[0] + 1;
+      $display("staging: first beat %0d cycles after the release, the first %0d responses in %0d cycles",
+               first_beats[0] - release_cycle, STAGED, span);
+      if (span > 4 * STAGED)
+        model.fail($sformatf("staging: the first %0d responses took %0d cycles on the port, expected %0d",
+                             STAGED, span, 4 * STAGED));
+    end
+    if (meter_total[4] != 4 * plans.size())
+      model.fail($sformatf("staging: %0d beats after the release, expected %0d", meter_total[4], 4 * plans.size()));
+    drain("staging");
+    check_counters("staging");
+  endtask
+
   // RUN
   function automatic void finish_run();
     $display("%s: %0d allocations, %0d completion flits, %0d responses (%0d ordered) and %0d tags checked",
-             test_name, model.total_allocations, model.total_flits, model.total_responses, model.total_ordered,
+             run_name, model.total_allocations, model.total_flits, model.total_responses, model.total_ordered,
              model.total_tags);
     $display("FIGURE cycles %0d", cycle);
     if (model.failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d failures in test %s", model.failures, test_name);
+    else $display("BENCH FAIL: %0d failures in test %s", model.failures, run_name);
     $finish;
   endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
+    run_name = then_name == "" ? test_name : {test_name, " then ", then_name};
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
     if (test_name == "xfer_resets") watchdog_cycles = 60000;
@@ -1957,6 +2056,15 @@ module tanager_rob_tb;
     join_none
 
     power_on();
+    run_test();
+    if (then_name != "") begin
+      test_name = then_name;
+      run_test();
+    end
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "smoke": test_smoke();
       "mixed": test_mixed();
@@ -1970,9 +2078,9 @@ module tanager_rob_tb;
       "xfer_resets": test_xfer_resets();
       "latency": test_latency();
       "workload": test_workload();
+      "staging": test_staging();
       default: model.fail($sformatf("no test named %s", test_name));
     endcase
-    finish_run();
-  end
+  endtask
 
 endmodule

@@ -217,3 +217,27 @@ flat-timing-broken: $(FLAT_DIR)/rob_vault.v $(FLAT_DIR)/tanager_rob.v flow/flat_
 		FLAT_SDC=$(FLAT_DIR)/bad/tanager_rob.func.sdc $(flat_environment),\
 		sdc,an SDC with a misspelt port,core_clock)
 	@echo "the flat run refused all three, as it must"
+
+# STAGING OCCUPANCY
+# The RTL bench with a probe bound into staging_fifo, on the staging test. A file in STAGING_RTL
+# replaces the file of the same name in rtl/, so that an older copy can be put to the same test.
+STAGING_RTL ?= rtl
+STAGING_TEST ?= +test=staging
+STAGING_DIR = build/staging/$(notdir $(STAGING_RTL))
+STAGING_DESIGN := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAGING_FILES = tests/scan/icg.v rtl/models/*.v \
+	$(foreach file,$(STAGING_DESIGN),$(firstword $(wildcard $(STAGING_RTL)/$(notdir $(file))) $(file))) \
+	model/reference.sv tb/tanager_rob_tb.sv tests/staging/staging_probe.sv
+
+.PHONY: staging-probe
+staging-probe:
+	@mkdir -p $(STAGING_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps --top-module tanager_rob_tb -j $(NUM_THREADS) \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MULTIDRIVEN \
+		--Mdir $(STAGING_DIR)/obj $(STAGING_FILES) > $(STAGING_DIR)/verilator.log 2>&1 \
+		|| { tail -30 $(STAGING_DIR)/verilator.log; exit 1; }
+	@$(STAGING_DIR)/obj/Vtanager_rob_tb $(STAGING_TEST) > $(STAGING_DIR)/run.log 2>&1; status=$$?; \
+	grep -E '^(staging|BENCH)' $(STAGING_DIR)/run.log; \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(STAGING_DIR)/run.log || ! grep -q '^BENCH PASS' $(STAGING_DIR)/run.log; then \
+		[ $$status -eq 0 ] || tail -5 $(STAGING_DIR)/run.log; echo "FAIL the staging probe run on $(STAGING_RTL)"; exit 1; \
+	fi
