@@ -24,12 +24,14 @@ report_corners _before_repair
 # REPAIR
 # With global-route parasitics, setup at SS and hold at FF, routed again incrementally. The
 # legalized repairs move registers, whose rerouted clock wires move their arrivals, so a second
-# round repairs on the new route.
+# round repairs on the new route. Slew and load keep a margin, since detailed routing lengthened
+# the long test enable nets of the clock gate copies by up to 70 ps of slew over their global
+# route. The partitions' input pins are held to the limits of their Liberty.
 foreach round {1 2} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/congestion_repair$round.rpt
     estimate_parasitics -global_routing

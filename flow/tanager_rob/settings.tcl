@@ -86,7 +86,7 @@ set bump_offset 12.5                    ;# um, VDD column from the die's centre 
 set bump_points {-7.0 -3.5 0.0 3.5 7.0} ;# along the strap, from the pad's centre
 
 # CLOCK TREE
-set hold_margin 8                       ;# ps
+set hold_margin 8                       ;# ps, at the tree
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer M5
@@ -113,6 +113,8 @@ set port_skew_limit 30                  ;# ps from the mean, at every corner
 
 # ROUTING STAGES
 set route_adjustment 0.2                ;# M2 to M7, global route
+set slew_margin 20                      ;# %, repair at global route, for nets that routing lengthens
+set route_hold_margin 15                ;# ps, repair at global route, over the 5 ps that routes of it differ by
 set route_threads 8                     ;# detailed route, when the machine has room
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

@@ -69,39 +69,22 @@ build/tanager_rob/9_cts.odb: build/tanager_rob/8_dpl.odb $(TOP_COMMON) flow/tana
 build/tanager_rob/10_grt.odb: build/tanager_rob/9_cts.odb $(TOP_COMMON) flow/tanager_rob/global_route.tcl FORCE
 	$(call run_stage,tanager_rob,10_grt,$(OPENROAD) flow/tanager_rob/global_route.tcl)
 
-# Detailed routing may take more threads than the other stages, when the machine allows. It makes
-# the edits of the ECO plan first, when there is one.
-ECO_PLAN_FILE = flow/tanager_rob/eco_plan.tcl
-build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/tanager_rob/detail_route.tcl flow/tanager_rob/eco_edits.tcl \
-		$(wildcard $(ECO_PLAN_FILE)) FORCE
+# Detailed routing may take more threads than the other stages, when the machine allows.
+build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/tanager_rob/detail_route.tcl FORCE
 	$(call run_stage,tanager_rob,11_route,ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) flow/tanager_rob/detail_route.tcl)
 
-# ECO PLAN
-# The edits that the routed database's misses ask for, written to $(ECO_PLAN_FILE) for the next
-# route: SLVT drivers and buffers for slew, delay cells for hold (flow/tanager_rob/eco.tcl). It
-# reads the routed database as it stands, which must be the route of the plan so far, and adds a
-# round to the plan. The file is committed with the note of that run.
-tanager_rob-eco-plan: $(TOP_COMMON) flow/tanager_rob/eco.tcl flow/tanager_rob/eco_edits.tcl
-	@test -f build/tanager_rob/11_route.odb || { echo "FAIL: build/tanager_rob/11_route.odb does not exist"; exit 1; }
-	@mkdir -p build/tanager_rob/logs build/tanager_rob/reports/13_eco_plan
-	LEVEL=tanager_rob STAGE=13_eco_plan ECO_PLAN=$(CURDIR)/$(ECO_PLAN_FILE).new ECO_PLAN_FROM=$(CURDIR)/$(ECO_PLAN_FILE) $(OPENROAD) flow/tanager_rob/eco.tcl \
-		> build/tanager_rob/logs/13_eco_plan.log 2>&1 || { tail -20 build/tanager_rob/logs/13_eco_plan.log; exit 1; }
-	mv $(ECO_PLAN_FILE).new $(ECO_PLAN_FILE)
-	@grep -c '^eco_' $(ECO_PLAN_FILE)
+# ECO
+# The routed database's last slew and hold misses, found by query and mended by threshold
+# flavour, which moves no wire (flow/tanager_rob/eco.tcl).
+.PRECIOUS: build/tanager_rob/13_eco.odb
+build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl FORCE
+	$(call run_stage,tanager_rob,13_eco,$(OPENROAD) flow/tanager_rob/eco.tcl)
 
 # FINAL
-# The database, DEF, netlist and GDS that sign-off reads, from the routed database or, with
-# TOP_ECO=1, from a late ECO on it. The partition's GDS is merged in. The late ECO is off by
-# default: its incremental detailed route met a pin without access (DRT-1231) in four of five
-# runs and left 216 violations in the fifth (runs/tanager_rob_route.rst). The same edits reach
-# the layout through the ECO plan, which the detailed route stage makes before it routes.
-TOP_ECO ?=
-FINAL_SOURCE = build/tanager_rob/$(if $(TOP_ECO),13_eco,11_route).odb
+# The database, DEF, netlist and GDS that sign-off reads, from the ECO's database. The partition's
+# GDS is merged in.
+FINAL_SOURCE = build/tanager_rob/13_eco.odb
 VAULT_GDS ?= build/rob_vault/final.gds
-.PRECIOUS: build/tanager_rob/13_eco.odb
-
-build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl flow/tanager_rob/eco_edits.tcl FORCE
-	$(call run_stage,tanager_rob,13_eco,$(OPENROAD) flow/tanager_rob/eco.tcl)
 
 build/tanager_rob/final.odb: $(FINAL_SOURCE) $(TOP_COMMON) flow/tanager_rob/final.tcl flow/stream.py FORCE
 	$(call run_top_stage,12_final,$(VAULT_GDS),FINAL_SOURCE=$< VAULT_GDS=$(VAULT_GDS) $(OPENROAD) flow/tanager_rob/final.tcl)
@@ -109,11 +92,12 @@ build/tanager_rob/final.odb: $(FINAL_SOURCE) $(TOP_COMMON) flow/tanager_rob/fina
 build/tanager_rob/final.gds: build/tanager_rob/final.odb ; @test -f $@
 
 # TOP TARGETS
-.PHONY: tanager_rob-eco-plan tanager_rob-abstract tanager_rob-picture tanager_rob-final tanager_rob-clock-skew tanager_rob-bumps tanager_rob-ir \
+.PHONY: tanager_rob-eco tanager_rob-abstract tanager_rob-picture tanager_rob-final tanager_rob-clock-skew tanager_rob-bumps tanager_rob-ir \
 	check-targets-top check-targets-top-bad check-targets-top-bad-routing signoff-tanager_rob
 tanager_rob-abstract: $(ABSTRACT_DIR)/rob_vault.lef $(foreach corner,SS TT FF,$(ABSTRACT_DIR)/rob_vault_$(corner).lib) ; @:
 tanager_rob-grt: build/tanager_rob/10_grt.odb ; @:
 tanager_rob-route: build/tanager_rob/11_route.odb ; @:
+tanager_rob-eco: build/tanager_rob/13_eco.odb ; @:
 tanager_rob-final: build/tanager_rob/final.odb build/tanager_rob/final.gds ; @:
 
 # Arrivals at the port registers of both levels, on the top's latest database.
