@@ -8,8 +8,8 @@ read_constraints
 check_constrained
 
 # OUTLINE
-# The core holds the synthesized cells and the macros at the starting utilization, twice as
-# wide as tall.
+# The outline is frozen. The size that the synthesized cells and macros would take at the
+# starting utilization, twice as wide as tall, is still reported beside it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -24,8 +24,9 @@ foreach inst [$block getInsts] {
     }
 }
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect_ratio / $row_height) * $row_height}]
+set derived_width [expr {round(sqrt($core_area / $aspect_ratio) / $site_width) * $site_width}]
+set derived_height [expr {round($derived_width * $aspect_ratio / $row_height) * $row_height}]
+lassign $core_size core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
@@ -41,6 +42,8 @@ puts $file [format "core %.3f x %.3f um (%.1f um2), die %.3f x %.3f um" \
     $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
 puts $file [format "starting utilization %.1f%%" \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $file [format "derived core %.3f x %.3f um at %.0f%%" \
+    $derived_width $derived_height [expr {100 * $core_utilization}]]
 close $file
 
 # MACROS
