@@ -28,20 +28,25 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Top edge: the partition keeps 40% of the period, the top's bus the rest.
-set top_inputs [get_ports {core_rst_n test_mode scan_en scan_in[*] out_credit tag_credit[*] cfg_valid cfg_ordered[*]}]
-set top_outputs [get_ports {scan_out[*] out_valid out_first out_last out_header[*] out_data[*] stat_*}]
-set top_budget [expr {0.6 * $period}]
-set_input_delay {*}$outside -max $top_budget $top_inputs
-set_input_delay {*}$outside -min 0 $top_inputs
-set_output_delay {*}$outside -max $top_budget $top_outputs
-set_output_delay {*}$outside -min 0 $top_outputs
-
-# Vault edge: the top's 470 ps, widened by the 30 ps that the partition's registers may be
-# clocked after the top's mean at any of the four positions.
-set vault_inputs [get_ports {vault_alloc_valid vault_alloc_header[*] vault_cpl_*}]
-set vault_outputs [get_ports {vault_ready vault_alloc_slot[*] vault_credit vault_credit_link[*]}]
-set_input_delay {*}$outside -max 470 $vault_inputs
-set_input_delay {*}$outside -min -30 $vault_inputs
-set_output_delay {*}$outside -max 500 $vault_outputs
-set_output_delay {*}$outside -min 0 $vault_outputs
+# Each group's max and min delay in ps, from the one rebudget on flat timing, which leaves
+# the partition half of each group's flat slack and the top the other half (Port budget
+# record, New budgets).
+set budgets {
+    vault_inputs    6729  -26 {vault_alloc_valid vault_alloc_header[*] vault_cpl_*} {}
+    vault_outputs   6858  -21 {}                                                   {vault_ready vault_alloc_slot[*] vault_credit vault_credit_link[*]}
+    out_bus         5200  -15 {out_credit}                                         {out_valid out_first out_last out_header[*] out_data[*]}
+    tag_credit      5018   -7 {tag_credit[*]}                                      {}
+    config          5108    8 {cfg_valid cfg_ordered[*]}                           {stat_*}
+    reset           5113   65 {core_rst_n}                                         {}
+    scan            6875    2 {test_mode scan_en scan_in[*]}                       {scan_out[*]}
+}
+foreach {group max min inputs outputs} $budgets {
+    if {[llength $inputs]} {
+        set_input_delay {*}$outside -max $max [get_ports $inputs]
+        set_input_delay {*}$outside -min $min [get_ports $inputs]
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $max [get_ports $outputs]
+        set_output_delay {*}$outside -min $min [get_ports $outputs]
+    }
+}
