@@ -34,7 +34,7 @@ lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 set slew_margin 10                      ;# percent under Liberty's limit
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

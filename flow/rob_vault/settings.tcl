@@ -10,6 +10,7 @@ set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set core_utilization 0.56
 set aspect_ratio 0.5                    ;# height over width
 set core_margin 1.08
+set core_size {141.264 70.740}          ;# frozen: die 143.424 x 72.900 um
 set macro_halo {1.08 1.08}              ;# x y
 set payload_master fakeregfile_128x64
 set header_master fakeregfile_64x64
@@ -32,7 +33,10 @@ set clock_port core_clk
 set min_routing_layer M2
 set max_routing_layer M6
 set clock_routing_layers {M4 M6}
-set routing_adjustment {M2 0.45 M3 0.3 M4 0.2 M5 0.2 M6 0.2}   ;# share of each layer held back
+# Once the port budgets moved, M3 and then M5 held back at 0.3 and 0.2 left one crossing over
+# capacity at the mouth of bank 2's channel (rob_vault-grt-6 to -9), with both layers under 41%
+# used overall.
+set routing_adjustment {M2 0.45 M3 0.25 M4 0.2 M5 0.15 M6 0.2} ;# share of each layer held back
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set route_slack_floor -20               ;# ps at global route, below which detailed routing waits
 
@@ -50,14 +54,21 @@ set scan_async_ports {}
 
 # PLACEMENT AND REPAIR
 set place_density 0.62
-set setup_margin 0
+# The setup margin covers the vault inputs, which the rebudget leaves with 8 ps. Hold is repaired
+# to 8 ps up to global route, since 15 ps there took 700 more hold buffers at the tree and left
+# the global route over capacity beside the macros. The ECO on the routed database then takes
+# it to 12 ps, above the 5 ps that routes of one global route differ by.
+set setup_margin 15                     ;# ps
 set hold_margin 8                       ;# ps
+set eco_hold_margin 12                  ;# ps
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer M5
-set clock_sink_cluster {20 30}          ;# registers a leaf buffer, diameter in um
+# A 30 um cluster let one leaf buffer take registers on both sides of the header table and
+# bank 2's lane 0, whose global route went round them to 75 ps of slew at TT (rob_vault-grt-8).
+set clock_sink_cluster {20 20}          ;# registers a leaf buffer, diameter in um
 set clock_gate_cluster {10 20}          ;# the same for the clock gates
 set clock_gate_cells {ICGx2_ASAP7_75t_R 8 ICGx3_ASAP7_75t_R}   ;# the second above that many registers
 set clock_gate_span 15.0                ;# um, width plus height of one gate's registers
