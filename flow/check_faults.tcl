@@ -31,7 +31,7 @@ switch $fault {
     }
     unconstrained {
         read_constraints [write_sdc_variant $fault {
-            regsub -all -line {^set_output_delay .*\$vault_outputs$} $text {}
+            regsub -all -line {^\s*vault_outputs\s.*$} $text {}
         }]
         check_constrained
     }
