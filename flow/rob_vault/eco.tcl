@@ -34,7 +34,27 @@ lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 set slew_margin 10                      ;# percent under Liberty's limit
 repair_design -slew_margin $slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+
+# repair_design can leave a pin a few ps over the limit behind a small driver. Each such driver
+# takes the fastest flavour of its cell, which has the same outline and pins.
+set_max_transition [expr {320.0 * (100 - $slew_margin) / 100}] [current_design]
+tee -quiet -variable log {report_check_types -max_slew -violators}
+set swapped 0
+foreach name [lsort -unique [regexp -all -line -inline {^[^\s-]\S*(?=[ \t].*\(VIOLATED\)$)} $log]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} continue
+    set inst [get_cells -of_objects $driver]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L)$} [get_property $inst ref_name] -> stem]} continue
+    if {[get_lib_cells -quiet */${stem}SL] eq ""} continue
+    replace_cell $inst ${stem}SL
+    incr swapped
+}
+puts "$swapped slew drivers to SLVT"
+set_max_transition 320.0 [current_design]
+
+repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -68,7 +88,30 @@ puts "[dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # ROUTE
-detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a net that was not taken up,
+# when a new cell beside it blocks the wire that reached it. Then the wires of every net on that
+# pin's cell are taken up as well, and the route runs again.
+for {set attempt 1} {1} {incr attempt} {
+    set route_log $reports/route_attempt$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/drc.rpt \
+            -droute_end_iter 64 -verbose 1]} message]} break
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+        fail "detailed route, attempt $attempt: $message"
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} { fail "no cell for the pin $pin_name" }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend nets [$net getName]
+    }
+    puts "route attempt $attempt stopped at $pin_name; wires of [join $nets {, }] taken up"
+}
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 set fillers {}

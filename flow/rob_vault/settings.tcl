@@ -55,12 +55,12 @@ set scan_async_ports {}
 # PLACEMENT AND REPAIR
 set place_density 0.62
 # The setup margin covers the vault inputs, which the rebudget leaves with 8 ps. Hold is repaired
-# to 8 ps up to global route, since 15 ps there took 700 more hold buffers at the tree and left
-# the global route over capacity beside the macros. The ECO on the routed database then takes
-# it to 12 ps, above the 5 ps that routes of one global route differ by.
+# to 8 ps at the tree, at global route and once more in the ECO on the routed database, which
+# sees the route itself, so the spread between routes of one global route (about 5 ps) no longer
+# counts. 15 ps at the tree took 700 more buffers and left the global route over capacity, and
+# 12 ps in the ECO took 255 buffers whose incremental route kept 40 spacing violations.
 set setup_margin 15                     ;# ps
 set hold_margin 8                       ;# ps
-set eco_hold_margin 12                  ;# ps
 
 # CLOCK TREE
 set clock_root_buffer BUFx12_ASAP7_75t_L
