@@ -105,3 +105,88 @@ Open and unchecked
 - gatesim fails only in the tagstall run, on both netlists, as the bench already fails on the RTL.
 - The route check refuses router and antenna violations, but no run has handed it one.
 - The HB delay cells, which would halve the hold buffers, stay barred with the platform.
+
+Rebuild after the rebudget (rob_vault-final-2)
+----------------------------------------------
+
+The partition was laid out again from synthesis with the rebudgeted port constraints, the frozen
+outline, a setup margin of 15 ps and views that carry pin limits. It took six tries to reach a
+clean global route, and three ECOs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - grt-6
+     - Hold repaired to 15 ps at the tree and at global route
+     - 2,234 hold buffers at the tree (1,543 before); first global route 3 over capacity, on M3
+       and M5 at the mouth of bank 2's channel (x = 89 to 92 um, y = 38.2 um)
+   * - grt-6, again
+     - The first route allowed to overflow, the repairs expected to clear it
+     - Stopped: repair_design ran 18 minutes at one thread with no progress, the incremental
+       route going over the congested cells after each buffer
+   * - grt-7
+     - Hold back at 8 ps up to global route
+     - 1,309 hold buffers at the tree; 1 over capacity on M3, same place
+   * - grt-8
+     - M3 held back at 0.25 instead of 0.3
+     - Routed, but the tree check refused 75.3 ps of clock slew at TT (37.5 at the tree). One
+       leaf buffer of 21 registers at x = 63 to 90 um reached round the header table and bank
+       2's lane 0
+   * - grt-9
+     - Leaf clusters of 20 um instead of 30 um
+     - 1 over capacity on M5 at x = 90.6 um, same mouth
+   * - grt-10
+     - M5 held back at 0.15 instead of 0.2
+     - No overflow, setup +44.3 ps at SS, hold +8.2 ps at FF, clock slew 41.5 ps at TT
+
+Both layers were under 41% used overall, so the lower reserve costs the detailed router little:
+route-7 ended with no violation in 13.4 minutes of routing on 8 threads (16.4 minutes with
+extraction and fill), with setup +26.1 ps at SS and hold +2.7 ps at FF in its own extraction.
+
+The ECO on the routed database then met three problems:
+
+- eco-2, hold to 12 ps: 255 hold buffers and 511 nets routed again. The router stopped on a pin
+  without access (DRT-1231) at the SE pin of an order list flop in its third pass. The stage now
+  takes up the wires of every net on the named pin's cell and routes again, which went past
+  that pass, but 40 spacing violations between clock nets and the rails on M1 and M2 stayed from
+  the fifth pass to the 64th.
+- eco-3, hold to 8 ps: 30 hold buffers and 62 nets routed clean, but the final stage's check
+  found two pins over 320 ps (payload_store/_1949_/A at 322.1 ps, behind a NAND2x1 whose output
+  was already at 309 ps), which repair_design had left.
+- eco-4: each driver of a pin over 288 ps now takes its SLVT flavour. 8 drivers swapped, 30 hold
+  buffers, 82 nets routed clean in 9 minutes.
+
+The hold margin is therefore 8 ps at every step, with the ECO reading the route itself, so
+that the spread between routes of one global route does not reach the final layout.
+
+.. list-table:: rob_vault-final-2, flow's own extraction
+   :header-rows: 1
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Insertion mean (ps)
+     - Skew / port skew (ps)
+   * - SS
+     - +27.1
+     - +26.8
+     - 233.0
+     - 39.9 / 20.3
+   * - TT
+     - +174.3
+     - +17.4
+     - 167.4
+     - 34.4 / 20.0
+   * - FF
+     - +228.3
+     - +8.0
+     - 130.8
+     - 33.1 / 21.0
+
+Setup at SS fell from +69.6 ps to +27.1 ps, as the rebudget meant it to: the vault inputs now
+keep 547 ps for the top instead of 470. Clock slew is 42.6 ps at TT, 26,123 cells with 3,721 um2
+of cell area. Each view now gives its 231 inputs a max_transition of 320 ps and its 220 outputs
+a max_capacitance, the 92.16 fF of their BUFx2 port buffers less the load inside the partition.

@@ -54,3 +54,56 @@ minutes on 4 threads and gave ``SIGNOFF PASS rob_vault: 28 passed``, with the fi
 (setup +69.6 ps, hold +7.5 ps, port skew 14.0 ps at SS, IR 0.61% and 0.83%, 62.1 mW). The
 partition was also built again from a clean clone (runs/tanager_rob_route.rst, Rebuild from a
 clean clone), and its layout and views came out the same.
+
+Sign-off of rob_vault-final-2
+-----------------------------
+
+The partition laid out again after the rebudget (runs/rob_vault_route.rst, Rebuild after the
+rebudget) was signed off at commit a948163, with the figures recorded, in 14 minutes on four
+threads::
+
+    signoff run signoff/rob_vault.toml -j 4 --record --out build/signoff/rob_vault_full7
+    SIGNOFF PASS rob_vault: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rob_vault-final-1
+     - rob_vault-final-2
+   * - Setup, func, SS
+     - +69.6 ps
+     - +27.1 ps
+   * - Hold, func, FF
+     - +7.5 ps
+     - +8.0 ps
+   * - Hold, scan_shift, FF
+     - +7.5 ps
+     - +4.1 ps, out_credit to readout/out_credit_q
+   * - Setup, scan_shift, SS
+     - +3.64 ns
+     - +2.71 ns
+   * - Port skew, core_clk, worst corner
+     - 19.2 ps
+     - 21.0 ps (limit 58.8)
+   * - Clock slew at registers, TT
+     - 38.7 ps
+     - 42.6 ps (limit 60)
+   * - Static IR drop, VDD / VSS
+     - 0.61% / 0.83%
+     - 0.76% / 0.67% (limit 1.0%)
+   * - Power, workload run at TT
+     - 62.1 mW
+     - 62.2 mW, 55.9 of it in the nine macros
+   * - Die area
+     - 10,456 um2
+     - 10,456 um2 (goal 10,460)
+   * - DRC, LVS
+     - clean
+     - clean (the deck on 36 of 120 windows)
+
+Setup at SS is lower because the rebudget gave the vault inputs' 77 ps to the top. The
+scan_shift hold of +4.1 ps is the out bus's shift budget: its minimum went from 0 to -15 ps,
+and the flow repairs hold in func only, where the minimum is -10 ps. It is under the 5 ps that
+routes of one global route differ by, but the ECO reads the final route, so no later route
+moves it.

@@ -58,3 +58,14 @@ tanager_rob-final-3,c1c9f97,tanager_rob,final,48.1,0.0,0.25,,0,83316.9,9131.3,"r
 tanager_rob-eco-plan-2,af92ec1,tanager_rob,13_eco_plan,,,,,,83316.9,,"second round of the ECO plan, read from route-13 in 4 minutes on 8 threads: slew held to 288 ps with partition pins at the kit's 320 ps, 36 SLVT swaps, 106 buffers on 25 nets (groups of 20 um with a buffer each and repeaters at most 70 um apart, or a buffer beside a weak driver), 214 delay cells (hold to 5 ps, 8 ps where setup at SS has 60 ps to spare); 356 edits, 414 with the first round"
 tanager_rob-route-14,af92ec1,tanager_rob,11_route,50.5,0.0,4.2,,0,83316.9,9276.5,"detailed route of route-11 with both plan rounds made first (355 new cells, 320.6 um of legalizer displacement in all); 72 minutes on 8 threads, 23,537 violations after the first pass and 0 at the end; own extraction: SS setup +50.5 ps, hold +23.1, +16.0 and +4.2 ps at SS, TT and FF; no pin over its slew limit, no partition input pin over 320 ps (13 in route-13, up to 817 ps); port skew 49.2 ps at SS"
 tanager_rob-final-4,af92ec1,tanager_rob,final,50.5,0.0,3.9,,0,83316.9,9159.2,"route-14; sign-off of every check in 46 minutes on 8 threads: SIGNOFF PASS, 29 passed, in both modes; setup +50.5 ps at SS, hold +3.9 ps at FF, +22.8 ps at SS; worst slew 291.2 ps at SS; IR drop 1.90% VDD and 1.89% VSS, power 288.7 mW, port skew 49.2 ps, clock slew 43.9 ps at TT, DRC 0 on 177 of 885 windows, LVS clean; flat timing SS setup +16.1 ps, hold +23.8 ps, FF hold +6.1 ps"
+rob_vault-grt-6,uncommitted,rob_vault,10_grt,,,,3,,9993.0,,"rebudgeted constraints, frozen outline, setup margin 15 ps, hold 15 ps at the tree and global route: 2,234 hold buffers at the tree; first global route 3 over capacity on M3 and M5 at the mouth of bank 2's channel; again with the first route allowed to overflow, repair_design ran 18 minutes with no progress and was stopped"
+rob_vault-grt-7,uncommitted,rob_vault,10_grt,,,,1,,9993.0,,"hold 8 ps up to global route (1,309 hold buffers at the tree); 1 over capacity on M3 at the same mouth"
+rob_vault-grt-8,uncommitted,rob_vault,10_grt,,,,0,,9993.0,,"M3 held back at 0.25; the tree check refused 75.3 ps of clock slew at TT (37.5 at the tree), a leaf buffer of 21 registers round the header table and bank 2's lane 0"
+rob_vault-grt-9,uncommitted,rob_vault,10_grt,,,,1,,9993.0,,leaf clusters of 20 um; 1 over capacity on M5 at the same mouth
+rob_vault-grt-10,aa817b1,rob_vault,10_grt,44.3,0.0,8.2,0,,9993.0,,"M5 held back at 0.15; 497 hold buffers in two rounds; clock slew 41.5 ps at TT, port skew 18.3 ps at SS; hold is the FF figure"
+rob_vault-route-7,aa817b1,rob_vault,11_route,26.1,0.0,2.7,0,0,9993.0,3719.1,"13.4 minutes of routing on 8 threads, 16.4 with extraction and fill, clean; two pins at 321.8 and 320.5 ps of slew; hold is the FF figure"
+rob_vault-eco-2,aa817b1,rob_vault,13_eco,,,,,40,9993.0,,"hold to 12 ps: 255 hold buffers, 511 nets routed again; DRT-1231 at an order list flop's SE pin in the third pass, then with that cell's nets taken up 40 spacing violations between clock nets and the rails on M1 and M2 from the fifth pass to the 64th; not used"
+rob_vault-eco-3,uncommitted,rob_vault,13_eco,,,,,0,9993.0,,"hold to 8 ps: 30 hold buffers, 62 nets routed clean; the final stage's check then found payload_store/_1949_/A at 322.1 ps and one more pin over 320 ps; not used"
+rob_vault-eco-4,a948163,rob_vault,13_eco,,,,,0,9993.0,,"8 slew drivers to SLVT, 30 hold buffers, 82 nets routed clean in 9 minutes"
+rob_vault-final-2,a948163,rob_vault,12_final,27.1,0.0,4.1,0,0,9993.0,3721.4,"sign-off of every check in 14 minutes on 4 threads: SIGNOFF PASS, 28 passed; setup +27.1 ps at SS; hold +8.0 ps at FF in func and +4.1 ps in scan_shift (out_credit, whose shift budget's minimum is -15 ps and which the flow's func-only hold repair does not see); power 62.2 mW; DRC 0 on 36 of 120 windows; flow's clock slew 42.6 ps at TT; hold is the worst of both modes at FF"
+tanager_rob-grt-trial-1,2929e77,tanager_rob,10_grt,16.8,0.0,13.5,0,,83316.9,10428.7,"trial on the 32-header RTL with partition views from rob_vault-route-7 before its ECO, in a separate checkout: slew and load margins of 20%, hold to 15 ps; 59,012 cells; 686 hold buffers in the second round; port skew 54.4 ps at SS (flow's warning at 30, sign-off's limit 58.8), clock slew 45.2 ps at TT; 40 minutes on 8 threads; hold is the FF figure"

@@ -1,0 +1,103 @@
+tanager_rob closure at the causes
+=================================
+
+tanager_rob-final-4 was signed off through an ECO plan: 414 edits in two rounds (59 threshold
+swaps, 119 slew buffers and 236 delay cells, 355 new cells), written from the misses of earlier
+routes and made on the global route database by name before detailed routing. The names were
+those of cells that the global route stage's repair had made, so any change upstream of the
+global route voided the plan, and the header FIFO change and the rebudget change everything
+upstream. The plan, its edit commands and its make target are gone (commit fe7a05f), and each
+class of miss is now fixed in the stage that makes it.
+
+Slew
+----
+
+Two kinds of net missed the 320 ps limit after routing:
+
+- The test enables of the clock gate copies, up to 68 pins on one net. The detailed route
+  lengthened them over their global route by up to 70 ps of slew at the far pins.
+- Nets into the partitions' pins. The partition's Liberty gave those pins no limit, so the top's
+  repair never saw them, and sign-off did not count them (up to 817 ps in route-13).
+
+The partition's views now carry the kit's max_transition on every input and its driver's
+max_capacitance on every output (commit d7ad89b), and the top's global route repair keeps a 20%
+margin on slew and load (slew_margin in its settings).
+
+Hold
+----
+
+Routes of one global route moved hold by up to 5 ps at endpoints that no edit touched, and
+final-4 kept only 3.9 ps at FF. The global route repair now takes hold to 15 ps (route_hold_margin);
+the tree stage stays at 8 ps, since 15 ps there added 700 hold buffers in the partition and left
+its global route over capacity.
+
+Setup
+-----
+
+Setup had 50 ps to spare at SS in final-4, and no path showed a cause to act on.
+
+ECO
+---
+
+flow/tanager_rob/eco.tcl reads the routed database and its extraction, and finds by query:
+
+- pins over 304 ps (5% under the limit) at any corner, whose drivers take the next faster flavour
+  (RVT to LVT, LVT to SLVT), in up to four rounds; tied macro inputs are left out;
+- endpoints under 5 ps of hold at any corner, where the data cell nearest the endpoint with at
+  least 40 ps of setup slack takes the next slower flavour, one cell a path and round.
+
+A flavour keeps the cell's outline and pins, so no wire moves and no cell is added. The fillers
+are placed again around the swapped cells. What no swap mends is written to
+reports/13_eco/left.txt and left to sign-off. There is no plan file to go stale.
+
+On route-14, the last route of the old plan, the stage found 172 slew misses, all on the staging
+macros' tied wmask inputs, which it now leaves out, and 7 hold endpoints under 5 ps with no cell
+that could be slowed, since their paths run from a register's output straight to the next
+register's scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ECO edits
+     - New cells
+   * - tanager_rob-final-4 (plan, two rounds)
+     - 414
+     - 355
+   * - Current flow
+     - swaps only; counted on the next routed top
+     - 0
+
+Trial
+-----
+
+A trial of the whole top on the 32-header RTL ran in a separate checkout at commit 2929e77, on
+partition views written from rob_vault-route-7 before the partition's ECO (the final rob_vault
+layout differs from it by 30 hold buffers and 8 swaps). At global route (tanager_rob-grt-trial-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - tanager_rob-grt-trial-1
+   * - Cells
+     - 59,012
+   * - Setup, SS
+     - +16.8 ps
+   * - Hold, SS / TT / FF
+     - +28.2 / +23.9 / +13.5 ps
+   * - Hold buffers in the second round
+     - 686
+   * - core_clk port skew, SS
+     - 54.4 ps (sign-off's limit 58.8)
+   * - Clock slew at registers, TT
+     - 45.2 ps
+   * - Overflow
+     - 0
+   * - Run time
+     - 40 minutes on 8 threads
+
+Setup at SS fell from +50.5 ps to +16.8 ps. The worst paths run from u_vault0's out bus into
+the write arbitration (last_grant and grant), the group that the flat run also found tightest
+(+62.3 ps before). Port skew rose to within 4.4 ps of the limit, at status_sync's snapshot
+registers. Both are for the clean build to watch.

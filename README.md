@@ -11,11 +11,23 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 ## Targets and results
 
 Figures name the run that made them; runs/runs.csv has every judged run. Function figures come
-from sign-off's function checks at commit cef8c1b, the RTL freeze's first change.
+from sign-off's function checks at commit cef8c1b, the RTL freeze's first change, and were run
+again on the 32-header RTL (57e2bae) with the same results.
 
-Both levels give SIGNOFF PASS: rob_vault (runs/rob_vault_signoff.rst) and tanager_rob, with
-its four rob_vault placements, in both modes at SS, TT and FF (tanager_rob-final-4,
-runs/tanager_rob_route.rst). Nothing stands in signoff/pending.
+Where things stand:
+
+- The header FIFO is back at 32 headers, so staging fills all 128 entries (runs/header_fifo.rst).
+- The partition's ports were rebudgeted once from flat timing (doc/budget.rst, the port budget
+  record), and the partition was laid out again under the new budgets, with a frozen outline and
+  views that carry pin limits: rob_vault-final-2 gives SIGNOFF PASS (runs/rob_vault_signoff.rst).
+- The top's closure no longer rests on an edit list of one route. The global route stage repairs
+  slew and load with a margin and hold to 15 ps, and the ECO stage finds the last misses by query
+  on the routed database and mends them by threshold flavour.
+- **The top is not signed off on the current RTL and partition.** Its last sign-off,
+  tanager_rob-final-4 (SIGNOFF PASS), was on the 16-header RTL and rob_vault-final-1. A trial
+  layout of the new top on an earlier route of the partition reached global route
+  (tanager_rob-grt-trial-1). The flat timing after the rebudget and `make signoff` from a clean
+  checkout have not run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,26 +35,26 @@ runs/tanager_rob_route.rst). Nothing stands in signoff/pending.
 | Vault throughput, two vaults at full rate | 108.8 Gb/s | 108.8 | bench `+test=workload` |
 | Port throughput | 217.6 Gb/s | 217.6 | bench `+test=workload` |
 | Vault at full rate beside light traffic | 108.8 Gb/s | 108.8, and with every seed from 1 to 500 | bench `+test=tagstall` at cef8c1b, seed sweep (doc/spec.rst, Verification) |
-| Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at cef8c1b |
-| Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at cef8c1b |
-| rob_vault setup SS, hold FF | no miss | +69.6 ps, +7.5 ps | rob_vault-final-1 |
-| tanager_rob setup SS, hold FF | no miss | +50.5 ps, +3.9 ps (both modes) | tanager_rob-final-4 |
-| Flat setup SS, hold SS and FF, func | no miss | +16.1 ps, +23.8 ps, +6.1 ps; every partition port group positive | `make flat-timing` on rob_vault-final-1 and tanager_rob-final-4 |
-| Flat scan_shift, SS and FF | no miss | setup +817.0 ps, hold +30.6 and +8.1 ps | `make flat-timing` on tanager_rob-final-4 |
-| Port skew, core_clk, SS | at most 58.8 ps | 14.0 (rob_vault), 49.2 (tanager_rob) | rob_vault-final-1, tanager_rob-final-4 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.61% VDD, 0.83% VSS; 1.90% VDD, 1.89% VSS | rob_vault-final-1, tanager_rob-final-4 |
-| Power, workload at TT | | 62.1 mW a partition, 288.7 mW in all | rob_vault-final-1, tanager_rob-final-4 |
-| DRC, LVS | clean | 0 and clean at both levels (top deck on 177 of 885 windows) | rob_vault-final-1, tanager_rob-final-4 |
-| Partition utilization, outline | 56%, twice as wide as tall | 55.9% at the floorplan; core 141.26 x 70.74 um, die 143.42 x 72.90 um | rob_vault-final-1 |
-| Top outline | | core 586.66 x 142.02 um, die 589.25 x 144.72 um | tanager_rob-final-4 |
+| Staging fill, rsp_ready held low | all 128 entries usable | highest occupancy 125 beats (61 with 16 headers) | `make staging-probe` at 57e2bae |
+| Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at 57e2bae |
+| Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at 57e2bae |
+| rob_vault setup SS, hold FF | no miss | +27.1 ps; +8.0 ps func, +4.1 ps scan_shift | rob_vault-final-2 |
+| tanager_rob setup SS, hold FF | no miss | +50.5 ps, +3.9 ps (16-header RTL) | tanager_rob-final-4 |
+| Flat setup SS, hold SS and FF, func | no miss | +16.1 ps, +23.8 ps, +6.1 ps (before the rebudget) | `make flat-timing` on rob_vault-final-1 and tanager_rob-final-4 |
+| Port skew, core_clk, SS | at most 58.8 ps | 21.0 (rob_vault, worst corner), 49.2 (tanager_rob) | rob_vault-final-2, tanager_rob-final-4 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.76% VDD, 0.67% VSS; 1.90% VDD, 1.89% VSS | rob_vault-final-2, tanager_rob-final-4 |
+| Power, workload at TT | | 62.2 mW a partition; 288.7 mW in all (16-header RTL) | rob_vault-final-2, tanager_rob-final-4 |
+| DRC, LVS | clean | 0 and clean at both levels | rob_vault-final-2 (36 of 120 windows), tanager_rob-final-4 (177 of 885) |
+| Partition outline | die area at most 10,460 um2 | core 141.26 x 70.74 um, die 143.42 x 72.90 um (10,456 um2), frozen | rob_vault-final-2 |
+| Top outline | die area at most 85,300 um2 | core 586.66 x 142.02 um, die 589.25 x 144.72 um (85,276 um2) | tanager_rob-final-4 |
 | Channels between partitions | at most 10 um | 4.32 um | `make check-targets-top` |
 | Partition size | about 20,000 cells | 17,602 logic cells, 24,345 in all | rob_vault synthesis |
-| Top size | ceiling 39,000 cells | 38,352 without buffers and ties, 40,640 in all | tanager_rob synthesis at cef8c1b |
-| SLVT share | at most 25% of cells | 0.1% (rob_vault), 0.1% (tanager_rob, 59 cells of the ECO plan) | `make check-routing-rob_vault`, `make check-targets-top` on tanager_rob-final-4 |
+| Top size | planned 45,000 cells, ceiling 67,500 | 41,738 without buffers and ties, 44,302 in all | tanager_rob synthesis at 57e2bae |
+| SLVT share | at most 25% of cells | 0.1% (rob_vault), 0.1% (tanager_rob) | `make check-routing-rob_vault`, `make check-targets-top` on tanager_rob-final-4 |
 | Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top, 41 own of 154 to 377 | `make scan-sim-tanager_rob` on the final netlists (tanager_rob-final-4) |
 | Routing layers | M2 to M6 partition, M2 to M7 top, M8 and M9 power | met | both targets checks |
-| Slew, top | at most 320 ps | 0 pins over; worst 291.2 ps at SS; partition input pins at most 320 ps (route stage report) | tanager_rob-final-4 |
-| Sign-off | SIGNOFF PASS on both levels | rob_vault PASS, tanager_rob PASS (29 checks) | runs/rob_vault_signoff.rst, runs/tanager_rob_route.rst (tanager_rob-final-4) |
+| Slew | at most 320 ps | 0 pins over at both levels; partition pins now limited in its Liberty | rob_vault-final-2, tanager_rob-final-4 |
+| Sign-off | SIGNOFF PASS on both levels | rob_vault PASS (rob_vault-final-2); tanager_rob not signed off on the current RTL | runs/rob_vault_signoff.rst |
 
 ## RTL freeze
 
@@ -64,16 +76,18 @@ The test command, which CI runs through `.ci/run`:
 
     make check
 
-It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow to
-detailed placement with its targets and flow fault checks, and early sign-off of the placed
-partition and the top's synthesized netlist. It prints `check: N passed, N failed`.
+It runs sign-off's lock, design, bench, coverage and mutant checks on both levels, the staging
+occupancy probe, the partition flow to detailed placement with its targets and flow fault checks,
+and early sign-off of the placed partition and the top's synthesized netlist, in three lanes side
+by side on 12 threads (about 8 minutes). Each step's log is in build/ci/logs/. It prints
+`check: N passed, N failed`.
 
 Other targets: `make rob_vault-dpl` and `make tanager_rob-dpl` (flow to detailed placement), `make
 rob_vault-final` and `make tanager_rob-final` (to GDS), `make signoff` (both levels to GDS,
 sign-off's full run on each and the own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF
 and SDC of both levels), `make model` (Murphi models), `make tanager_rob-ir` (the flow's own drop
-estimate of the top from the bump plan), `make tanager_rob-eco-plan` (a round of the top's ECO plan,
-read from its routed database, for the next detailed route), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
+estimate of the top from the bump plan), `make staging-probe` (staging's highest occupancy on the
+RTL bench), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
 `make xprop`, `make flat-timing` (these four read the final databases, or the stage that
 CHECK_STAGE names). build/ holds every result; a stage reruns when the content of its inputs
 changes.
@@ -89,5 +103,5 @@ changes.
 | flow/ | Yosys and OpenROAD scripts, one per stage, and flow/flow.mk |
 | signoff/ | sign-off configurations, locked limits and signoff/pending |
 | tests/ | scan shift simulation and four-state reset simulation |
-| doc/ | specification, interface description, design review |
+| doc/ | specification, interface description, port budget record, design review |
 | runs/ | table of runs, run records and layout pictures |
