@@ -1,0 +1,761 @@
+Integration notes
+=================
+
+tanager_rob is the response reorder quadrant of the memory-cube logic die, built in ASAP7 for
+850 MHz at the slow corner (SS, 0.63 V, 100 C). It holds four placements of the hardened
+partition ``rob_vault`` in a row along its bottom edge and four staging SRAM macros in the band
+above them, and the die carries four copies of it. The ports and their protocol are given in the
+interface description, and the reasons behind the plan in the specification. These notes give
+what a chip integrator needs beyond the hand-off views: GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and the SDC of each mode.
+
+Every figure measured on a layout names the run that made it. The latest layouts are
+rob_vault-final-1 and tanager_rob-final-4, and their figures will be replaced by those of the
+next build of both levels.
+
+Outline and pins
+----------------
+
+Both levels are rectangles with their origin at the lower left corner. The core of each is set
+in from the die edge by a margin that holds no cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Core origin (um)
+     - Die area (um2)
+     - Specification's cap (um2)
+   * - tanager_rob
+     - 589.248 x 144.720
+     - 586.656 x 142.020
+     - (1.296, 1.350)
+     - 85,276
+     - 85,300
+   * - rob_vault
+     - 143.424 x 72.900
+     - 141.264 x 70.740
+     - (1.080, 1.080)
+     - 10,456
+     - 10,460
+
+The partition outline is frozen. Inside the quadrant, a strip of eight rows for the vault port
+buffers runs along the bottom (y = 1.35 to 3.51 um). The partitions stand above it, all R0, at
+x = 1.296, 149.040, 296.784 and 444.528 um (y = 4.59 to 77.49 um), with 4.32 um channels that
+hold no rows. The band (y = 78.57 to 143.37 um) holds the top's logic and the four staging
+macros at its centre (x = 266.8 to 322.4 um, y = 94.2 to 127.8 um).
+
+Every signal pin of the quadrant is on M5, a 0.024 by 0.192 um shape at the die edge. The vault
+pins sit straight under the pins of their partition, and the pins on the top edge keep at least
+0.24 um between them. The x positions below are pin centres.
+
+.. list-table:: tanager_rob pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - x (um)
+   * - Bottom
+     - M5
+     - vault0_* (213 pins)
+     - 3.28 to 142.76
+   * - Bottom
+     - M5
+     - vault1_*
+     - 151.02 to 290.51
+   * - Bottom
+     - M5
+     - vault2_*
+     - 298.76 to 438.25
+   * - Bottom
+     - M5
+     - vault3_*
+     - 446.51 to 586.00
+   * - Top
+     - M5
+     - scan_in[88], scan_out[88]
+     - 226.33, 226.57
+   * - Top
+     - M5
+     - fabric_clk, fabric_rst_n
+     - 229.60, 229.84
+   * - Top
+     - M5
+     - ahb_* (93 pins)
+     - 230.08 to 260.17
+   * - Top
+     - M5
+     - rsp_data[127:0]
+     - 260.41 to 293.05
+   * - Top
+     - M5
+     - rsp_first, rsp_last, rsp_ready, rsp_valid
+     - 293.68 to 294.40
+   * - Top
+     - M5
+     - core_clk
+     - 294.64
+   * - Top
+     - M5
+     - core_rst_n, scan_en, test_mode
+     - 294.88 to 295.36
+   * - Top
+     - M5
+     - rsp_header[63:0]
+     - 295.60 to 311.77
+   * - Top
+     - M5
+     - rsp_data[255:128]
+     - 312.01 to 344.65
+   * - Top
+     - M5
+     - tag0_* to tag3_* (52 pins)
+     - 344.89 to 357.85
+   * - Top
+     - M5
+     - scan_in and scan_out[12N+11:12N], above partition N
+     - 93.28 to 99.95, 241.21 to 247.69, 388.96 to 395.44, 536.70 to 543.23
+   * - Top
+     - M5
+     - scan_in and scan_out[87:48]
+     - spread from 8.65 to 580.86
+   * - Whole area
+     - M9
+     - VDD, VSS
+     - 105 vertical straps each (Power)
+
+The bottom edge carries 852 pins and the top edge 653. Each vault port keeps its control pins
+in a 40 um band around its partition's centre, and spreads vaultN_cpl_data over the
+partition's width.
+
+The partition is placed only inside the quadrant, but its outline sets the vault pin positions.
+
+.. list-table:: rob_vault pins
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - x (um)
+   * - Bottom
+     - M5
+     - vault_cpl_data
+     - 1.98 to 141.47
+   * - Bottom
+     - M5
+     - vault_alloc_*, vault_cpl_valid, vault_cpl_slot, vault_cpl_flit, vault_credit,
+       vault_credit_link, vault_ready
+     - 51.95 to 91.50
+   * - Top
+     - M5
+     - core_clk
+     - 71.34
+   * - Top
+     - M5
+     - cfg_*, core_rst_n, out_*, scan_*, stat_*, tag_credit, test_mode
+     - 43.50 to 99.90
+   * - Whole width
+     - M6
+     - VDD (13), VSS (14)
+     - horizontal straps 0.288 um wide, 5.4 um apart per rail, x = 1.08 to 142.34
+
+Placement on the die
+--------------------
+
+The project fixes no arrangement of the four quadrants on the die. Each copy takes the vault
+controllers' wires at its bottom edge and those of the link layer and the AHB-Lite master at its
+top edge, and its power depends on where the bumps fall over it (Power). The quadrant was laid
+out and signed off in R0. A mirrored copy keeps its timing views, but the bump positions of the
+Power section are given in the R0 frame and must be mirrored with it.
+
+A copy should be placed with its origin on a multiple of 0.432 um in x, the common multiple of
+the site width and the M5 pitch, because the pin positions are on the quadrant's own M5 tracks.
+The top places its partitions on the same grid for the same reason.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - Level
+     - Signals and clocks
+     - Supply
+     - LEF obstruction
+   * - rob_vault
+     - M2 to M6 (clock on M4 to M6)
+     - M1 and M2 rails, M5 and M6 straps, pins on M6
+     - M1 to M6, x = 1.08 to 142.34 um, full height
+   * - tanager_rob
+     - M2 to M7
+     - Rails, M5 and M6 straps in the band and the strip, M7 straps over the whole core, M8
+       and M9 mesh, pins on M9
+     - M1 to M9, x = 1.296 to 588.396 um, full height
+
+M8 and M9 carry power alone. On tanager_rob-final-4, signals used 1,432 um of M7 and no M8 or
+M9. The obstruction covers every metal layer over the whole block. No chip wire can cross a
+quadrant, and every connection to it is made at the edge pins on M5 or the supply straps on M9.
+
+The project sets no keep-out outside the outline, and a copy needs none for its own cells. The
+chip must still leave the following clear:
+
+- Routing room along the top and bottom edges to reach 653 and 852 pins on M5, most of the top
+  ones between x = 226 and 358 um.
+- 1.0 um between the quadrant's M9 straps and any wide M9 shape that runs beside them, the
+  kit's spacing for shapes 1.0 um wide and more. The straps come within 1.396 um of the left
+  edge, 0.852 um of the right edge and 1.341 um of the top and bottom edges. Copies that abut
+  need that spacing checked across the outline.
+- The bump sites of the Power section over each copy.
+
+The quadrant's GDS holds the partitions' layout, merged in at its final stage. The 40 SRAM
+macros (four fakeregfile_128x64 in the top, eight fakeregfile_128x64 and one fakeregfile_64x64
+in each partition) have no layout in the kit and stay empty cells. The chip's stream-out, DRC
+and LVS must supply them or treat them as black boxes, as the quadrant's sign-off did. The
+netlist instantiates rob_vault four times (u_vault0 to u_vault3) without its contents, and the
+SPEF holds the top's nets alone. A flat netlist or flat timing needs the partition's netlist and
+SPEF as well, read once for each copy.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func
+     - Period, scan_shift
+     - Uncertainty, setup / hold
+   * - core_clk
+     - Top edge, M5, x = 294.64 um (the edge's centre)
+     - 1.176 ns (850 MHz)
+     - 10 ns
+     - 34 / 8 ps
+   * - fabric_clk
+     - Top edge, M5, x = 229.60 um (left of the AHB pins)
+     - 2.5 ns (400 MHz)
+     - 10 ns
+     - 75 / 8 ps
+
+The clocks are asynchronous to each other, and no phase relation between them is needed. A trunk
+of BUFx16f cells in the band's lowest row takes core_clk from its pin to the four partition clock
+pins, and the tree builder makes the top's register tree below a feed buffer at the pin. Delay
+cells on the feed and the trunk put the partitions' registers on the top registers' mean
+arrival (the run record tanager_rob clock tree, Trunk).
+
+The insertion delay is the mean of the registers' clock arrivals, measured with the SDC's BUFx4
+driving the clock pin. Skew is the spread over all registers of the clock, and port skew the
+largest distance of a register that starts or ends a port path from that mean.
+
+.. list-table:: Clock figures of tanager_rob-final-4, extracted
+   :header-rows: 1
+
+   * - Corner
+     - core_clk mean (ps)
+     - core_clk range (ps)
+     - core_clk skew (ps)
+     - core_clk port skew (ps)
+     - fabric_clk mean (ps)
+     - fabric_clk skew (ps)
+     - fabric_clk port skew (ps)
+   * - SS
+     - 395.1
+     - 358.9 to 446.9
+     - 88.0
+     - 49.2
+     - 81.8
+     - 7.8
+     - 4.0
+   * - TT
+     - 288.6
+     - 257.9 to 333.5
+     - 75.5
+     - 43.0
+     - 60.3
+     - 7.8
+     - 4.1
+   * - FF
+     - 229.1
+     - 201.7 to 269.7
+     - 68.0
+     - 39.4
+     - 48.4
+     - 8.1
+     - 4.3
+
+The specification limits port skew to 5% of the period (58.8 ps on core_clk, 125 ps on
+fabric_clk, 500 ps in scan_shift), and clock slew at the registers to 60 ps at TT
+(43.9 ps on tanager_rob-final-4). The worst core_clk port register is
+response_port/rsp_data[240], 49.2 ps after the mean at SS.
+
+Inside the quadrant, each partition's registers sit one partition insertion delay behind its
+clock pin. That delay is 189.9, 141.0 and 113.5 ps at SS, TT and FF (rob_vault-final-1, from
+the pin, without a driver). The trunk was balanced at SS, and the partition registers sit -4.2,
++12.0 and +21.8 ps from the top's mean at SS, TT and FF (tanager_rob-cts-12, placement
+estimate).
+
+Every port delay in the top's SDC counts from a reference register whose arrival is nearest the
+mean of its clock. The budgets therefore assume that the chip's registers on the far side of a
+port are clocked at the quadrant's mean arrival, with only the clock uncertainty above for skew
+and jitter between them. For that, the chip's tree must deliver core_clk to the quadrant's pin
+early by the insertion delay against the vault controllers' and the link layer's registers, and
+fabric_clk early by its own against the AHB-Lite master's. Inside the quadrant the same balance
+could be met at one corner only, because long trunk wires scale less with the corner than a
+register tree does (the run record tanager_rob clock tree, Trunk). A chip tree meets the same
+limit, and whatever remains at the other corners must come out of the port budgets.
+
+The Liberty views of the tanager_rob-final-4 hand-off give core_clk a min_clock_tree_path and a
+max_clock_tree_path that the timing model writer does not set to the mean. At TT and FF the
+minimum exceeds the maximum. The table above is the figure to balance against.
+
+Power
+-----
+
+The quadrant takes VDD and VSS only from bumps on its M9 straps. Its grid, from the top down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per rail (um)
+     - Extent
+   * - M9
+     - Vertical
+     - 1.8
+     - 5.6, VDD 2.8 um right of VSS
+     - Whole core, 105 straps per rail, y = 1.341 to 143.379 um. These are the supply pins
+   * - M8
+     - Horizontal
+     - 1.8
+     - 5.6
+     - Whole core
+   * - M7
+     - Vertical
+     - 0.544
+     - 1.62
+     - Whole core, landing on the partitions' M6 supply pins
+
+Below M7, the band and the strip have M5 and M6 straps and M1 and M2 rails, and each partition
+has its own grid up to M6 (the specification, Power).
+
+The power was signed off with bumps on M9 every 50 um for each rail. The die's centre
+(x = 294.624 um, y = 72.36 um) lies on a bump row and midway between a VDD and a VSS column, so
+that neither rail is favoured. Each bump's 16 um pad lands on every M9 strap of its rail that
+lies wholly under it, and sign-off takes it as five points along each such strap, at 0, 3.5 and
+7.0 um either side of the pad's centre.
+
+.. list-table:: Bump plan in the quadrant's R0 frame
+   :header-rows: 1
+
+   * - Rail
+     - Columns, x (um)
+     - Rows, y (um)
+     - Bumps
+   * - VDD
+     - 57.12 and every 50 um to 557.12 (11 columns)
+     - 22.36, 72.36, 122.36
+     - 33
+   * - VSS
+     - 32.12 and every 50 um to 532.12 (11 columns)
+     - 22.36, 72.36, 122.36
+     - 33
+
+Sign-off puts each partition's current on the centres of its M6 supply pins, a line load down
+the middle of the partition, and only M8 carries it sideways there. The drop therefore follows
+the distance from each partition's centre to the nearest bump column of each rail. That distance
+is largest at the end partitions, which set the worst drop on each rail (u_vault0 on VDD,
+u_vault3 on VSS). A chip whose bumps fall elsewhere over a copy must have that copy's drop
+judged again.
+
+The currents below are derived from the power of the bench's workload run (two vaults at full
+rate, rsp_ready high) at TT, divided by the 0.70 V of that corner.
+
+.. list-table:: Current at the workload, TT
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Current per rail (mA)
+     - Run
+   * - One partition
+     - 62.1
+     - 88.7
+     - rob_vault-final-1
+   * - One quadrant
+     - 288.7
+     - 412
+     - tanager_rob-final-4
+   * - One bump, mean over 33 per rail
+     -
+     - 12.5
+     - tanager_rob-final-4
+   * - Four quadrants
+     - 1,155
+     - 1,650
+     - tanager_rob-final-4
+
+The specification allows 3% of static drop per rail and splits it between the levels, 1.0% to
+the partition from its M6 pins and 2.0% to the quadrant from the bump points to the partition
+pins. The two add, and both are measured with the bump points as ideal supplies. The 3% is
+therefore used up inside the quadrant, and any drop in the chip's bumps, package and supply
+network comes on top of it.
+
+.. list-table:: Static drop at TT (0.70 V)
+   :header-rows: 1
+
+   * - Share
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - rob_vault, from its M6 pins
+     - 1.0%
+     - 0.61% (4.3 mV)
+     - 0.83% (5.8 mV)
+     - rob_vault-final-1
+   * - tanager_rob, from the bump points
+     - 2.0%
+     - 1.90% (13.3 mV)
+     - 1.89% (13.3 mV)
+     - tanager_rob-final-4
+   * - Sum of the worst points
+     - 3.0%
+     - 2.51%
+     - 2.72%
+     -
+   * - Left of the 3%
+     - 0
+     - 0.49% (3.4 mV)
+     - 0.28% (2.0 mV)
+     -
+
+The flow's own estimate (``make tanager_rob-ir``) reads 1.89% on each rail on the same layout.
+
+Resets
+------
+
+core_rst_n and fabric_rst_n are asserted asynchronously and released through a reset
+synchronizer in their own domain. Neither needs a particular order against the other or against
+its clock, and either may start in any cycle, also in the middle of a transfer between the
+clocks (the interface description, Resets).
+
+.. list-table:: Minimum low time (the interface description, Reset lengths)
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - At the nominal clocks
+   * - core_rst_n
+     - 16 core_clk cycles, and at least 5 fabric_clk cycles
+     - 18.8 ns
+   * - fabric_rst_n
+     - 5 fabric_clk cycles
+     - 12.5 ns
+   * - Both together
+     - The longer of the two, from a common start
+     - 18.8 ns
+
+What the chip must provide:
+
+- Both clocks must run while a reset is low. The lengths count clock edges, the reset pipeline
+  to the partitions has no reset of its own, and every flop but the synchronizers resets
+  synchronously.
+- core_rst_n must also reset the vault controllers and the link layer's response and tag state,
+  and fabric_rst_n the AHB-Lite master. The quadrant's slot credits and tag queues restart from
+  their reset values and do not match a controller or link layer that keeps its state.
+- The vault controllers must wait for vaultN_ready after a core reset rather than count cycles.
+  It rises only once the core has taken CONTROL, which the fabric domain sends after both resets
+  have ended. From the third core_clk edge after core_rst_n falls, vaultN_ready, rsp_valid and
+  tagL_valid are low.
+- After a fabric reset, CONTROL is 0 and every link is unordered. Software that wants ordered
+  links writes CONTROL and waits for STATUS.CONFIG_DONE before the controllers allocate, since a
+  slot keeps the mode that it was allocated with.
+
+The SDC bounds each reset pin to the registers by one core period (1,176 ps, without clock
+latency) and cuts its hold, in both modes. In test_mode the synchronizers are bypassed and the
+reset pins act on the flops directly. The tester therefore holds both resets steady through
+shift. In a chip simulation the resets must start high and fall after time 0, so that the
+synchronizers' asynchronous clear sees an edge.
+
+Scan
+----
+
+Full scan uses SDFH flops, stitched by location after placement, with each chain on one clock
+and under 500 flops. Because SDFH has only QN, the data inverts at every flop of a chain. The
+RTL ties scan_out low, and the chains exist only in the netlist. Only the reset synchronizer
+flops stay out of the chains.
+
+.. list-table:: Scan ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - In func
+     - In scan_shift
+   * - test_mode
+     - in
+     - 1
+     - 0
+     - 1, bypasses the reset synchronizers
+   * - scan_en
+     - in
+     - 1
+     - 0
+     - 1, selects every scan input and opens every clock gate
+   * - scan_in
+     - in
+     - 89
+     - Timed, not used
+     - Chain inputs
+   * - scan_out
+     - out
+     - 89
+     - Timed, not used
+     - Chain outputs
+
+.. list-table:: Chains
+   :header-rows: 1
+
+   * - Bits
+     - Chains
+     - Clock
+     - Flops per chain
+     - Run
+   * - 12N+11 to 12N
+     - 12 in partition N
+     - core_clk
+     - 320 to 321
+     - rob_vault-final-1
+   * - 87 to 48
+     - 40 in the top
+     - core_clk
+     - 376 to 377
+     - tanager_rob-final-4
+   * - 88
+     - 1 in the top
+     - fabric_clk
+     - 154
+     - tanager_rob-final-4
+
+Shift runs in the scan_shift mode, with test_mode and scan_en at 1 and both clocks at 10 ns on
+their own pins. Capture is timed by the func constraints. On tanager_rob-final-4, shift has
++817.0 ps of setup slack at SS and +3.9 ps of hold slack at FF, and the scan shift simulation
+passed on all 89 chains of the final netlist with no failure.
+
+Port budgets
+------------
+
+The top's SDC gives each port group a maximum and a minimum delay outside the quadrant, counted
+from the reference register of its clock (Clocks). The driver and load are those that the SDC
+models at the port.
+
+.. list-table:: func mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max / min delay (ps)
+     - Driver or load
+   * - vaultN_alloc_valid, vaultN_alloc_header, vaultN_cpl_* (in)
+     - core_clk
+     - 470 / 0
+     - BUFx2
+   * - vaultN_ready, vaultN_alloc_slot, vaultN_credit, vaultN_credit_link (out)
+     - core_clk
+     - 470 / 0
+     - 4 fF
+   * - rsp_ready, tagL_ready (in)
+     - core_clk
+     - 588 / 0
+     - BUFx4
+   * - rsp_valid, rsp_first, rsp_last, rsp_header, rsp_data, tagL_valid, tagL_id (out)
+     - core_clk
+     - 588 / 0
+     - 10 fF
+   * - scan_in[87:0], scan_out[87:0]
+     - core_clk
+     - 588 / 0
+     - BUFx2, 4 fF
+   * - ahb_* (in)
+     - fabric_clk
+     - 1,250 / 0
+     - BUFx2
+   * - ahb_hrdata, ahb_hreadyout, ahb_hresp (out)
+     - fabric_clk
+     - 1,250 / 0
+     - 5 fF
+   * - scan_in[88], scan_out[88]
+     - fabric_clk
+     - 1,250 / 0
+     - BUFx2, 4 fF
+   * - core_rst_n, fabric_rst_n
+     - none
+     - 1,176 to the registers, hold cut
+     - BUFx2
+   * - test_mode, scan_en
+     - held at 0
+     -
+     - BUFx2
+   * - core_clk, fabric_clk
+     -
+     -
+     - BUFx4
+
+.. list-table:: scan_shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max / min delay (ps)
+   * - vault*, rsp_*, tag*, scan_in[87:0], scan_out[87:0]
+     - core_clk at 10 ns
+     - 4,000 / 0
+   * - ahb_*, scan_in[88], scan_out[88]
+     - fabric_clk at 10 ns
+     - 4,000 / 0
+   * - core_rst_n, fabric_rst_n
+     - none
+     - 1,176 to the registers, hold cut
+   * - test_mode, scan_en
+     - held at 1
+     -
+
+Both modes derate cells and nets by 5% early and late, and the staging macros' cells by 10%.
+
+The budgets are what the quadrant was signed off against. A chip that uses less outside time than
+a budget allows needs nothing more. A chip that needs more must have the quadrant timed again
+with the new numbers. The slack below shows how much room each group has inside the quadrant.
+
+.. list-table:: Worst slack through the ports in func mode, tanager_rob-final-4 (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, FF
+   * - Vault inputs
+     - +62.9 to the partition pin, +16.1 flat
+     - +8.9 to the partition pin, +17.8 flat
+   * - Vault outputs
+     - +329.4
+     - +114.4
+   * - rsp_ready, tagL_ready
+     - +50.5
+     - +19.9
+   * - Response and tag outputs
+     - +220.0
+     - +60.4
+   * - AHB inputs
+     - +633.3
+     - +17.8
+   * - AHB outputs
+     - +771.0
+     - +69.6
+   * - scan_in
+     - +212.3
+     - +3.9
+   * - scan_out
+     - +131.2
+     - +57.6
+
+The flat figures come from ``make flat-timing`` on rob_vault-final-1 and tanager_rob-final-4,
+which times the vault inputs into the partitions' registers. The vault inputs and rsp_ready
+leave the least setup room, and a chip should not plan on more outside time there.
+
+An integrator may change the following without new timing of the quadrant:
+
+- The drivers and loads at the ports, as long as the chip's own timing with the quadrant's
+  Liberty meets the budgets. The views that the current flow writes carry the kit's
+  max_transition on every input and, on every output, its driver's max_capacitance less the
+  block's own wire load. The views of the tanager_rob-final-4 hand-off carry no pin limits.
+- Slower clocks. Every setup check and crossing bound was met at the nominal periods. The reset
+  lengths then count the slower cycles, and the register read latency of the interface
+  description grows with them.
+
+test_mode and scan_en must be 0 in functional operation. The uncertainties (34 and 8 ps on
+core_clk, 75 and 8 ps on fabric_clk) are the only allowance for jitter and for skew to the
+chip's registers. A chip with more must take it from the budgets.
+
+The partition has budgets of its own for the paths between it and the top, rebudgeted once from
+flat timing (the specification, Port budgets). They do not change the top's budgets above.
+
+Estimates
+---------
+
+These figures rest on views or models that are known to be approximate:
+
+- Timing at SS and FF through the 40 SRAM macros. The kit's fakeregfile macros have a typical
+  Liberty only, which serves every corner with twice the usual derate (10% early and late). This
+  covers the staging write and read paths, the partitions' payload and header paths, and the
+  minimum period check on the staging clock pins. The partition's SS and FF views carry the same
+  assumption.
+- Every figure at SS, TT and FF that depends on wires. The kit has one set of extraction rules,
+  so each level writes one SPEF that serves all three corners, and the wire capacitance is the
+  same at each (89.1 pF in the top, tanager_rob-final-4). This covers setup and hold, the clock
+  insertion delays, skew and port skew, the flat timing, and the Liberty views of both levels,
+  which were written from that SPEF.
+- Power (62.1 mW a partition, 288.7 mW a quadrant). The macros' power is what their typical
+  Liberty states and an estimate of 1.5 mW for each, and the activity comes from a simulation
+  without cell delays, so glitch power is left out.
+- Static drop (0.61% and 0.83%, 1.90% and 1.89%). It rests on the power above and on the bump
+  plan of the Power section. The flow's own estimate also gives M8 and M9 the sheet resistance
+  of M7, which the kit leaves out.
+- Cell counts from synthesis, which the specification treats as estimates.
+
+Checks not run
+--------------
+
+Sign-off's pending list is empty, and both levels gave SIGNOFF PASS on their latest layouts
+(rob_vault-final-1 and tanager_rob-final-4). The following was not checked or was checked only
+in part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Status
+   * - Antenna
+     - Not applicable at both levels, because the kit has no antenna rules
+   * - Frozen, rebuilt and faults checks of sign-off
+     - Not applicable, because neither configuration names anything for them. The partition's
+       levels and goals checks were not applicable on its last run
+   * - DRC
+     - Sampled on 177 of the top's 885 windows and 36 of the partition's 120. Markers in rules
+       that stock blocks break too are not judged (788,650 in 17 rules at the top). The SRAM
+       macros are black boxes. Nothing across the outline is checked
+   * - LVS
+     - The kit has no LVS deck. Metal and vias were traced to the cells' pins, and no device
+       was extracted. The top traces the partition to its pins only, and the SRAM macros are
+       black boxes
+   * - ``make signoff``
+     - Not run from end to end on the current layouts. Both levels were rebuilt from clean
+       clones and compared with the working build, which is not a sign-off
+   * - Flat timing
+     - Run at SS and FF only, with one SPEF per level for both corners
+   * - Power integrity
+     - Static drop only. No dynamic drop was analysed
+   * - Scan
+     - Shift is simulated and timed. Capture is timed by the func constraints only, and no
+       test patterns or fault coverage exist
+   * - Chip level
+     - The bump plan, the clock balance against the chip's registers and the reset connections
+       of the sections above are assumptions of the quadrant's sign-off, not checked by it
+
+These points stay open (the run records tanager_rob routing, Open, and tanager_rob clock tree,
+Open):
+
+- Hold at FF is met by 3.9 ps. Routes of the same global route moved hold by up to 5 ps at
+  endpoints that no edit touched.
+- The drop margin is small, 1.90% against 2.0%, and is set by the bump columns' distance from
+  the partitions' centres.
+- The partitions' clock pins are not alike after routing. At global route, u_vault0 and
+  u_vault3 were 12 to 17 ps after u_vault1 and u_vault2 at SS (tanager_rob-route-11).
+- core_clk port skew is inside the specification's 58.8 ps but over the 30 ps that the flow aims
+  for (49.2 ps at SS on tanager_rob-final-4).
+
+The routing record's last open point, a rebudget of the partition's ports from flat timing, has
+since been made in the partition's constraints (the specification, Port budgets, and the port
+budget record). The partition has been laid out under it (rob_vault-final-2, SIGNOFF PASS), the
+top not yet, so the figures of this document still come from the layouts before it.
