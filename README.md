@@ -103,5 +103,5 @@ changes.
 | flow/ | Yosys and OpenROAD scripts, one per stage, and flow/flow.mk |
 | signoff/ | sign-off configurations, locked limits and signoff/pending |
 | tests/ | scan shift simulation and four-state reset simulation |
-| doc/ | specification, interface description, port budget record, design review |
+| doc/ | specification, interface description, port budget record, integration notes, design review |
 | runs/ | table of runs, run records and layout pictures |
