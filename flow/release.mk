@@ -81,7 +81,7 @@ handoff:
 # RELEASE_BUILD=rob_vault judges the top as it stands, without starting its flow.
 RELEASE_BUILD ?= $(RELEASE_LEVELS)
 SIGNOFF_STEPS = build-rob_vault build-tanager_rob signoff-rob_vault signoff-tanager_rob \
-	scan-rob_vault scan-tanager_rob scan-refusal xprop xprop-refusal flat-timing flat-refusal \
+	scan-rob_vault scan-tanager_rob scan-refusal xprop xprop-refusal staging flat-timing flat-refusal \
 	targets-rob_vault targets-tanager_rob
 
 require_final = for file in $(call final_inputs,$1); do test -f $$file || { echo "FAIL: $$file does not exist"; exit 1; }; done
@@ -108,6 +108,7 @@ step_scan-tanager_rob = $(MAKE) scan-sim-tanager_rob CHECK_STAGE=final
 step_scan-refusal = $(MAKE) scan-sim-broken-rob_vault scan-plan-broken-tanager_rob CHECK_STAGE=final
 step_xprop = $(MAKE) xprop
 step_xprop-refusal = $(MAKE) xprop-broken
+step_staging = $(MAKE) staging-probe
 step_flat-timing = $(MAKE) flat-timing CHECK_STAGE=final
 step_flat-refusal = $(MAKE) flat-timing-broken CHECK_STAGE=final
 step_targets-rob_vault = $(MAKE) -o build/rob_vault/8_dpl.odb -o build/rob_vault/final.odb \
