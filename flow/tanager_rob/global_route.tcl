@@ -12,6 +12,16 @@ load_stage $out/9_cts.odb
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 
+# SCAN INPUTS
+# Their minimum delay of 0 counts from the registers' mean arrival, and detailed routing moved
+# the capture registers' clocks: hold from the scan inputs fell by up to 17 ps after this stage
+# (tanager_rob-route-trial-1), past the repair's margin. This stage alone times them from 20 ps
+# before the reference, so that their hold repair keeps that much more.
+source /opt/signoff/sdc.tcl
+set scan_inputs {}
+for {set chain 0} {$chain < 88} {incr chain} { lappend scan_inputs [get_ports "scan_in\[$chain\]"] }
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 $scan_inputs
+
 # ROUTE
 # Signals and clocks stay on M2 to M7, so the M8 and M9 mesh carries power alone. Clocks held to
 # M4 and above took detours of ten times their length around the crowded M4 and M6 of the
