@@ -69,3 +69,5 @@ rob_vault-eco-3,uncommitted,rob_vault,13_eco,,,,,0,9993.0,,"hold to 8 ps: 30 hol
 rob_vault-eco-4,a948163,rob_vault,13_eco,,,,,0,9993.0,,"8 slew drivers to SLVT, 30 hold buffers, 82 nets routed clean in 9 minutes"
 rob_vault-final-2,a948163,rob_vault,12_final,27.1,0.0,4.1,0,0,9993.0,3721.4,"sign-off of every check in 14 minutes on 4 threads: SIGNOFF PASS, 28 passed; setup +27.1 ps at SS; hold +8.0 ps at FF in func and +4.1 ps in scan_shift (out_credit, whose shift budget's minimum is -15 ps and which the flow's func-only hold repair does not see); power 62.2 mW; DRC 0 on 36 of 120 windows; flow's clock slew 42.6 ps at TT; hold is the worst of both modes at FF"
 tanager_rob-grt-trial-1,2929e77,tanager_rob,10_grt,16.8,0.0,13.5,0,,83316.9,10428.7,"trial on the 32-header RTL with partition views from rob_vault-route-7 before its ECO, in a separate checkout: slew and load margins of 20%, hold to 15 ps; 59,012 cells; 686 hold buffers in the second round; port skew 54.4 ps at SS (flow's warning at 30, sign-off's limit 58.8), clock slew 45.2 ps at TT; 40 minutes on 8 threads; hold is the FF figure"
+tanager_rob-route-trial-1,2929e77,tanager_rob,11_route,32.8,0.0,-3.8,,0,83316.9,,"detailed route of grt-trial-1 in 81 minutes on 8 threads with a CI run beside it, clean; own extraction: setup +32.8 ps at SS, hold -3.8 ps at SS (scan_in[50] into lane 0's beats), +1.0 at TT, -1.5 ps at FF (scan_in[25] into u_vault2); every hold miss is a scan input; port skew 41.6 ps at SS, clock slew 45.1 ps at TT; hold is the worst corner's"
+tanager_rob-eco-trial-1,2929e77,tanager_rob,13_eco,32.8,0.0,-3.8,,,83316.9,,"the ECO by query on route-trial-1 in 5 minutes on 8 threads: 9 swaps (3 drivers to SLVT, 3 buffers to LVT then SLVT) for slew, no new cell; left 48 pins between 304 and 314 ps (none over 320), test enables of clock gate copies on 68-pin nets and one partition output, and 5 scan-input hold endpoints at -3.8 to -0.1 ps whose paths hold no cell to slow"

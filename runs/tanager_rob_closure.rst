@@ -64,8 +64,8 @@ register's scan input.
    * - tanager_rob-final-4 (plan, two rounds)
      - 414
      - 355
-   * - Current flow
-     - swaps only; counted on the next routed top
+   * - tanager_rob-eco-trial-1 (by query)
+     - 9 swaps
      - 0
 
 Trial
@@ -101,3 +101,35 @@ Setup at SS fell from +50.5 ps to +16.8 ps. The worst paths run from u_vault0's 
 the write arbitration (last_grant and grant), the group that the flat run also found tightest
 (+62.3 ps before). Port skew rose to within 4.4 ps of the limit, at status_sync's snapshot
 registers. Both are for the clean build to watch.
+
+The trial then routed clean in 81 minutes on 8 threads (tanager_rob-route-trial-1), with a CI run
+beside it. Its own extraction gave setup +32.8 ps at SS and clock slew 45.1 ps at TT, but hold
+missed at five endpoints, every one of them on a path from a scan input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Hold after route
+   * - response_merge lane 0 beat entry 1188, SI (from scan_in[50])
+     - -3.8 ps at SS
+   * - u_vault2 scan_in[1] (from scan_in[25])
+     - -1.5 ps at FF
+   * - status_sync retired_count[15], SI (from scan_in[52])
+     - -1.3 ps at FF
+   * - tag_return link 3 queue entry 14, SI (from scan_in[86])
+     - -0.7 ps at SS
+   * - u_vault3 scan_in[1] (from scan_in[37])
+     - -0.1 ps at FF
+
+At global route they had held the 15 ps margin. Their minimum input delay of 0 counts from the
+registers' mean arrival, and routing moved the capture registers' clocks, so they lost up to
+17 ps. The ECO (tanager_rob-eco-trial-1) swapped 9 drivers for slew and no cell for hold: these
+paths run from the port buffer to the first register of a chain with no cell to slow. 48 pins
+stay between 304 and 314 ps, under the 320 ps limit, most of them the test enables of clock gate
+copies on nets of up to 68 pins.
+
+The global route stage now times the scan inputs from 20 ps before the reference in its own
+session (commit f49586f), so that their hold repair keeps 20 ps more than the others. It
+has not been through a route yet. The trial was not signed off: its partition views predate the
+partition's ECO, and the top was not laid out again on rob_vault-final-2 in this session.

@@ -25,8 +25,10 @@ Where things stand:
   on the routed database and mends them by threshold flavour.
 - **The top is not signed off on the current RTL and partition.** Its last sign-off,
   tanager_rob-final-4 (SIGNOFF PASS), was on the 16-header RTL and rob_vault-final-1. A trial
-  layout of the new top on an earlier route of the partition reached global route
-  (tanager_rob-grt-trial-1). The flat timing after the rebudget and `make signoff` from a clean
+  layout of the new top, on partition views from before the partition's ECO, routed clean with
+  setup +32.8 ps at SS, but missed hold by up to 3.8 ps at five scan inputs
+  (tanager_rob-route-trial-1, runs/tanager_rob_closure.rst); the global route stage now repairs
+  those with 20 ps more. The flat timing after the rebudget and `make signoff` from a clean
   checkout have not run yet.
 
 | Target | Specification | Measured | Run |
