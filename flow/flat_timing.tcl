@@ -115,17 +115,7 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -f
 sta::redirect_file_end
 
 # PORT GROUPS
-# The partition's pins, grouped as its port budgets are.
-set groups {
-    vault_inputs   {vault_alloc_valid vault_alloc_header[*] vault_cpl_valid vault_cpl_slot[*]
-                    vault_cpl_flit[*] vault_cpl_data[*]}
-    vault_outputs  {vault_ready vault_alloc_slot[*] vault_credit vault_credit_link[*]}
-    out_bus        {out_valid out_first out_last out_header[*] out_data[*] out_credit}
-    tag_credit     {tag_credit[*]}
-    config         {cfg_valid cfg_ordered[*] stat_retire stat_drop stat_error}
-    reset          {core_rst_n}
-    scan           {scan_en test_mode scan_in[*] scan_out[*]}
-}
+source flow/port_groups.tcl
 
 # The worst path through a set of pins, or "" where none is constrained.
 proc worst_through {pins side} {

@@ -166,7 +166,7 @@ $(FLAT_DIR)/%.v: tests/scan/chains.tcl FORCE
 		$(OPENROAD) tests/scan/chains.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@grep -h '^estimated' $(@D)/$*.log || true
 
-$(FLAT_DIR)/%/groups.txt: $(FLAT_DIR)/rob_vault.v $(FLAT_DIR)/tanager_rob.v flow/flat_timing.tcl FORCE
+$(FLAT_DIR)/%/groups.txt: $(FLAT_DIR)/rob_vault.v $(FLAT_DIR)/tanager_rob.v flow/flat_timing.tcl flow/port_groups.tcl FORCE
 	@mkdir -p $(@D)
 	@rm -f $(@D)/summary.txt $@
 	start=$$(date +%s); \
