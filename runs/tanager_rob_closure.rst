@@ -100,7 +100,7 @@ layout differs from it by 30 hold buffers and 8 swaps). At global route (tanager
 Setup at SS fell from +50.5 ps to +16.8 ps. The worst paths run from u_vault0's out bus into
 the write arbitration (last_grant and grant), the group that the flat run also found tightest
 (+62.3 ps before). Port skew rose to within 4.4 ps of the limit, at status_sync's snapshot
-registers. Both are for the clean build to watch.
+registers, and came back to 41.6 ps at SS after routing. Both are for the clean build to watch.
 
 The trial then routed clean in 81 minutes on 8 threads (tanager_rob-route-trial-1), with a CI run
 beside it. Its own extraction gave setup +32.8 ps at SS and clock slew 45.1 ps at TT, but hold
