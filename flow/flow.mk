@@ -1,5 +1,5 @@
 # The recorded layouts of both levels were made on 8 threads, and a stage repeats exactly at a
-# fixed thread count (the top's ECO plan names cells that its global route stage makes).
+# fixed thread count.
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export NUM_THREADS FLOW_HOME

@@ -9,6 +9,32 @@ set block [ord::get_db_block]
 # drop the router's patches, and the router then finds 2,540 broken nets.
 foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 read_constraints
+
+# HOLD IN BOTH MODES
+# The flow times the func SDC alone, but sign-off also judges hold in scan_shift, whose minimum
+# budgets are up to 5 ps stricter on some groups (out_credit gave +4.1 ps at FF in
+# rob_vault-final-2). This session takes each group's stricter minimum of the two modes, so
+# that the hold repair below leaves its margin in both.
+set file [open constraints/$level.scan_shift.sdc]
+set text [read $file]
+close $file
+if {![regexp {\nset budgets \{\n(.*?)\n\}} $text -> shift_budgets]} {
+    fail "constraints/$level.scan_shift.sdc has no budgets table"
+}
+set shift_min [dict create]
+foreach {group max min inputs outputs} $shift_budgets { dict set shift_min $group $min }
+set tightened 0
+foreach {group max min inputs outputs} $::budgets {
+    if {![dict exists $shift_min $group]} { fail "scan_shift has no budget for $group" }
+    set shift [dict get $shift_min $group]
+    if {$shift >= $min} continue
+    if {[llength $inputs]} { set_input_delay {*}$::outside -min $shift [get_ports $inputs] }
+    if {[llength $outputs]} { set_output_delay {*}$::outside -min $shift [get_ports $outputs] }
+    puts "hold budget of $group: $min ps (func) -> $shift ps (scan_shift)"
+    incr tightened
+}
+puts "$tightened groups take scan_shift's minimum"
+
 foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 report_corners _start
 
