@@ -5,6 +5,7 @@ include flow/flow.mk
 -include flow/tanager_rob/tanager_rob.mk
 -include model/model.mk
 -include tests/tests.mk
+-include tests/liberty/liberty.mk
 -include flow/release.mk
 
 .PHONY: help check

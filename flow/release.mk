@@ -48,27 +48,55 @@ $(RELEASE_DIR)/netlist/%.v: tests/scan/chains.tcl FORCE
 	NETLIST_ONLY=1 SCAN_DB=build/$*/final.odb SCAN_OUT=$(@D) $(OPENROAD) tests/scan/chains.tcl > $(@D)/$*.log 2>&1 \
 		|| { tail -20 $(@D)/$*.log; exit 1; }
 
+# Each mode's SDC, standalone: the reference registers that the sign-off helper finds are named.
+$(RELEASE_DIR)/sdc/%.sdc: flow/handoff_sdc.tcl FORCE
+	@mkdir -p $(@D)
+	@level=$(firstword $(subst ., ,$*)); test -f build/$$level/final.odb || { echo "FAIL: build/$$level/final.odb does not exist"; exit 1; }; \
+	LEVEL=$$level STAGE=handoff_sdc MODE=$(lastword $(subst ., ,$*)) SDC_OUT=$@ \
+		$(OPENROAD) flow/handoff_sdc.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }; \
+	tail -n 1 $(@D)/$*.log
+
 # Each piece as LEVEL:SOURCE, named LEVEL.* in the hand-off
 views_rob_vault = $(vault_view_files)
 views_tanager_rob = $(TOP_VIEWS)/build/tanager_rob/views/tanager_rob.lef \
 	$(foreach corner,$(RELEASE_CORNERS),$(TOP_VIEWS)/build/tanager_rob/views/tanager_rob_$(corner).lib)
 handoff_pieces = $(foreach level,$(RELEASE_LEVELS),$(addprefix $(level):,build/$(level)/final.gds $(views_$(level)) \
 	$(RELEASE_DIR)/netlist/$(level).v build/$(level)/final.spef \
-	$(foreach mode,$(RELEASE_MODES),constraints/$(level).$(mode).sdc)))
+	$(foreach mode,$(RELEASE_MODES),$(RELEASE_DIR)/sdc/$(level).$(mode).sdc)))
+
+# Timing reports of the same build: the port budget record, flat timing's summary and the paths
+# through each partition port group at SS and FF in both modes, and the top Liberty's agreement
+# with flat timing. The comparison's verdict is printed and kept, since its misses are listed
+# weaknesses of the Liberty and do not stop the hand-off.
+timing_pieces = doc/budget.rst $(FLAT_DIR)/summary.txt \
+	$(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/paths.rpt:flat_$(session)_paths.rpt) \
+	$(LIBERTY_OUT)/summary.txt:liberty_against_flat.txt
 
 handoff:
 	@missing=0; \
-	for file in $(foreach level,$(RELEASE_LEVELS),$(call final_inputs,$(level))) $(vault_view_files); do \
+	for file in $(foreach level,$(RELEASE_LEVELS),$(call final_inputs,$(level))) $(vault_view_files) \
+		$(FLAT_DIR)/summary.txt; do \
 		test -s $$file || { echo "FAIL: $$file does not exist"; missing=1; }; \
 	done; \
-	[ $$missing = 0 ] || { echo "FAIL: the hand-off needs both levels' final builds"; exit 1; }
-	@$(MAKE) --no-print-directory $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/netlist/$(level).v) \
+	[ $$missing = 0 ] || { echo "FAIL: the hand-off needs both levels' final builds and their flat timing"; exit 1; }
+	@$(MAKE) --no-print-directory $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/netlist/$(level).v \
+		$(foreach mode,$(RELEASE_MODES),$(RELEASE_DIR)/sdc/$(level).$(mode).sdc)) \
 		$(if $(filter tanager_rob,$(RELEASE_LEVELS)),$(TOP_VIEWS)/views.stamp)
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(addprefix $(HANDOFF_DIR)/,$(RELEASE_LEVELS))
+	@$(MAKE) --no-print-directory liberty-compare LIBERTY_VIEWS=$(TOP_VIEWS)/build/tanager_rob/views \
+		> $(RELEASE_DIR)/liberty_compare.log 2>&1 \
+		&& echo "Liberty against flat timing: within $(LIBERTY_TOLERANCE) ps" \
+		|| { grep -E '^FAIL' $(RELEASE_DIR)/liberty_compare.log | tail -n 1; \
+			echo "Liberty against flat timing: misses, listed in $(LIBERTY_OUT)/summary.txt"; }
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(addprefix $(HANDOFF_DIR)/,$(RELEASE_LEVELS) timing)
 	@for piece in $(handoff_pieces); do \
 		level=$${piece%%:*}; source=$${piece#*:}; name=$$(basename $$source); \
 		test -s $$source || { echo "FAIL: $$source does not exist"; exit 1; }; \
 		cp $$source $(HANDOFF_DIR)/$$level/$${name/#final/$$level}; \
+	done
+	@for piece in $(timing_pieces); do \
+		source=$${piece%%:*}; name=$${piece#*:}; [ "$$name" = "$$piece" ] && name=$$(basename $$source); \
+		test -s $$source || { echo "FAIL: $$source does not exist"; exit 1; }; \
+		cp $$source $(HANDOFF_DIR)/timing/$$name; \
 	done
 	@{ git rev-parse HEAD; git status --porcelain --untracked-files=no | cut -c4- | sed 's/^/modified /'; } > $(HANDOFF_DIR)/commit.txt
 	@cd $(HANDOFF_DIR) && find . -type f ! -name manifest.sha256 | sed 's|^\./||' | sort | xargs sha256sum > manifest.sha256

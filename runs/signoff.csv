@@ -3,18 +3,18 @@ rob_vault,bench_cycles,9601
 rob_vault,bench_head_latency_cycles,11
 rob_vault,bench_port_gbps,217.6
 rob_vault,bench_vault_gbps,108.8
-rob_vault,cell_area_um2,3651.18
+rob_vault,cell_area_um2,3651.33
 rob_vault,core_area_um2,9993.02
 rob_vault,die_area_um2,10455.6
 rob_vault,excepted_endpoints,0
 rob_vault,exceptions,4
-rob_vault,hold_slack_ns,0.00412
+rob_vault,hold_slack_ns,0.007968
 rob_vault,period_ns,1.176
-rob_vault,power_mw,62.2139
-rob_vault,setup_slack_ns,0.027052
+rob_vault,power_mw,62.2141
+rob_vault,setup_slack_ns,0.027025
 rob_vault,synth_cells,24345
 rob_vault,timed_endpoints,18482
-rob_vault,wire_length_um,201699
+rob_vault,wire_length_um,201708
 tanager_rob,bench_cycles,9601
 tanager_rob,bench_head_latency_cycles,11
 tanager_rob,bench_port_gbps,217.6
