@@ -107,3 +107,53 @@ scan_shift hold of +4.1 ps is the out bus's shift budget: its minimum went from 
 and the flow repairs hold in func only, where the minimum is -10 ps. It is under the 5 ps that
 routes of one global route differ by, but the ECO reads the final route, so no later route
 moves it.
+
+Sign-off of rob_vault-final-3
+-----------------------------
+
+The ECO now repairs hold against the stricter minimum of the two modes for each port group
+(commit 9b057e2). The flow times the func SDC alone, and five groups have a lower minimum in
+scan_shift (vault outputs -21 against -17 ps, out bus -15 against -10, tag credit -7 against
+-2, config 8 against 13, reset 65 against 70). The ECO's session sets those groups' minimum
+delays to the scan_shift values before its hold repair, so that the 8 ps hold margin stands in
+both modes. The stage rebuilt the layout from rob_vault-route-7 in 9 minutes: 8 slew drivers to
+SLVT and 32 hold buffers (30 before), with 86 nets routed again and no violation.
+
+Sign-off at commit 9b057e2, with the figures recorded, took 15 minutes on four threads::
+
+    signoff run signoff/rob_vault.toml -j 4 --record --out build/signoff/rob_vault_full8
+    SIGNOFF PASS rob_vault: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rob_vault-final-2
+     - rob_vault-final-3
+   * - Setup, func, SS
+     - +27.1 ps
+     - +27.0 ps
+   * - Hold, func, FF
+     - +8.0 ps
+     - +8.0 ps
+   * - Hold, scan_shift, FF
+     - +4.1 ps, out_credit
+     - +8.0 ps, the same register path as in func
+   * - Setup, scan_shift, SS
+     - +2.71 ns
+     - +2.71 ns
+   * - Port skew, core_clk, worst corner
+     - 21.0 ps
+     - 21.0 ps (limit 58.8)
+   * - Static IR drop, VDD / VSS
+     - 0.76% / 0.67%
+     - 0.76% / 0.67% (limit 1.0%)
+   * - Power, workload run at TT
+     - 62.2 mW
+     - 62.2 mW
+   * - DRC, LVS
+     - clean
+     - clean (the deck on 36 of 120 windows)
+
+The clean build of both levels from a clone at commit 9b057e2 made the same partition: its
+Liberty views are byte for byte those of the working build.

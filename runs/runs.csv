@@ -71,3 +71,6 @@ rob_vault-final-2,a948163,rob_vault,12_final,27.1,0.0,4.1,0,0,9993.0,3721.4,"sig
 tanager_rob-grt-trial-1,2929e77,tanager_rob,10_grt,16.8,0.0,13.5,0,,83316.9,10428.7,"trial on the 32-header RTL with partition views from rob_vault-route-7 before its ECO, in a separate checkout: slew and load margins of 20%, hold to 15 ps; 59,012 cells; 686 hold buffers in the second round; port skew 54.4 ps at SS (flow's warning at 30, sign-off's limit 58.8), clock slew 45.2 ps at TT; 40 minutes on 8 threads; hold is the FF figure"
 tanager_rob-route-trial-1,2929e77,tanager_rob,11_route,32.8,0.0,-3.8,,0,83316.9,,"detailed route of grt-trial-1 in 81 minutes on 8 threads with a CI run beside it, clean; own extraction: setup +32.8 ps at SS, hold -3.8 ps at SS (scan_in[50] into lane 0's beats), +1.0 at TT, -1.5 ps at FF (scan_in[25] into u_vault2); every hold miss is a scan input; port skew 41.6 ps at SS, clock slew 45.1 ps at TT; hold is the worst corner's"
 tanager_rob-eco-trial-1,2929e77,tanager_rob,13_eco,32.8,0.0,-3.8,,,83316.9,,"the ECO by query on route-trial-1 in 5 minutes on 8 threads: 9 swaps (3 drivers to SLVT, 3 buffers to LVT then SLVT) for slew, no new cell; left 48 pins between 304 and 314 ps (none over 320), test enables of clock gate copies on 68-pin nets and one partition output, and 5 scan-input hold endpoints at -3.8 to -0.1 ps whose paths hold no cell to slow"
+rob_vault-eco-5,9b057e2,rob_vault,13_eco,,,,,0,9993.0,,"hold against the stricter minimum of func and scan_shift for each port group: 8 slew drivers to SLVT, 32 hold buffers, 86 nets routed clean in 9 minutes on 8 threads"
+rob_vault-final-3,9b057e2,rob_vault,12_final,27.0,0.0,8.0,0,0,9993.0,3651.3,"sign-off of every check in 15 minutes on 4 threads: SIGNOFF PASS, 28 passed; setup +27.0 ps at SS; hold +8.0 ps at FF in both modes (scan_shift was +4.1); port skew 21.0 ps; IR 0.76% VDD, 0.67% VSS; power 62.2 mW; DRC 0 on 36 of 120 windows; the clean build at 9b057e2 made identical views"
+tanager_rob-grt-5,9b057e2,tanager_rob,10_grt,2.0,0.0,14.9,0,,83316.9,10565.3,"on rob_vault-final-3's views: 60,975 cells; 7,162 and 709 hold buffers in two rounds to 15 ps; worst setup rsp_ready to response_merge headers read pointer, behind two hold buffers; port skew 28.2 ps at SS; clock slew 50.4 ps at TT; 59 minutes on 8 threads beside the clean build, which repeated it exactly"
