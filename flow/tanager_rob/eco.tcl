@@ -27,6 +27,7 @@ set setup_reserve 40.0                  ;# ps of setup slack that a cell slowed 
 set rounds 4
 set faster {R L L SL}
 set slower {SL L L R}
+set registers {^(SDF|DFF|DHL|DLL|ICG)}  ;# keep their flavour, since each starts many paths
 set edits {}
 
 proc flavour_of {master} {
@@ -88,19 +89,32 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {!$changed} break
 }
 
-# HOLD
-# On each path under the target, the data cells with setup slack to spare go one flavour slower,
-# nearest the endpoint first, one cell a path and round.
-proc hold_paths {} {
+# A path's pins run from its endpoint back to its clock's source. The data part ends at the
+# launching register's clock pin, or at the input port, so that no clock cell is ever swapped.
+proc data_pins {path} {
+    set pins {}
+    foreach pin [[$path path] pins] {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0 || [get_property $pin is_register_clock]} break
+        lappend pins $name
+    }
+    return $pins
+}
+
+# -slack_max and pin slack properties are in the SDC's unit (ps), a path's slack in seconds.
+proc paths_under {side target} {
     set found {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
-            -slack_max [expr {$::hold_target * 1e-12}]] {
-        set pins {}
-        foreach pin [[$path path] pins] { lappend pins [get_full_name $pin] }
-        lappend found [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}] $pins]
+    foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $target] {
+        lappend found [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}] [data_pins $path]]
     }
     return $found
 }
+
+# HOLD
+# On each path under the target, the data cells with setup slack to spare go one flavour slower,
+# nearest the endpoint first, one cell a path and round.
+proc hold_paths {} { return [paths_under min $::hold_target] }
 
 for {set round 1} {$round <= $rounds} {incr round} {
     set changed 0
@@ -108,16 +122,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set paths [hold_paths]
     foreach path $paths {
         lassign $path endpoint slack pins
-        foreach pin_name [lreverse [lrange $pins 0 end-1]] {
+        foreach pin_name $pins {
             set pin [get_pins -quiet $pin_name]
             if {$pin eq "" || [get_property $pin direction] ne "output"} continue
             set inst [get_cells -of_objects $pin]
             set name [get_full_name $inst]
             if {$name in $done} break
-            lassign [flavour_of [get_property $inst ref_name]] stem flavour
+            set master [get_property $inst ref_name]
+            if {[regexp $::registers $master]} continue
+            lassign [flavour_of $master] stem flavour
             if {$stem eq "" || $flavour eq "R"} continue
-            set setup [get_property $pin slack_max]
-            if {$setup eq "" || $setup * 1e12 < $setup_reserve} continue
+            set setup [get_property $pin slack_max]   ;# ps, the SDC's unit
+            if {$setup eq "" || $setup < $setup_reserve} continue
             swap $inst $stem[dict get $slower $flavour] hold
             lappend done $name
             incr changed
@@ -125,6 +141,42 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     puts "hold round $round: [llength $paths] endpoints under $hold_target ps, $changed cells slower"
+    if {!$changed} break
+}
+
+# SETUP
+# On each path under the target, the data cell nearest the endpoint with hold slack to spare goes
+# one flavour faster, one cell a path and round.
+set setup_target 5.0                    ;# ps, at every corner
+set hold_reserve 15.0                   ;# ps of hold slack that a cell made faster keeps
+
+proc setup_paths {} { return [paths_under max $::setup_target] }
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    set changed 0
+    set done {}
+    set paths [setup_paths]
+    foreach path $paths {
+        lassign $path endpoint slack pins
+        foreach pin_name $pins {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {$name in $done} break
+            set master [get_property $inst ref_name]
+            if {[regexp $::registers $master]} continue
+            lassign [flavour_of $master] stem flavour
+            if {$stem eq "" || $flavour eq "SL"} continue
+            set hold [get_property $pin slack_min]    ;# ps, the SDC's unit
+            if {$hold eq "" || $hold < $hold_target + $hold_reserve} continue
+            swap $inst $stem[dict get $faster $flavour] setup
+            lappend done $name
+            incr changed
+            break
+        }
+    }
+    puts "setup round $round: [llength $paths] endpoints under $setup_target ps, $changed cells faster"
     if {!$changed} break
 }
 
@@ -150,8 +202,10 @@ puts "eco: [llength $edits] edits"
 
 set slew_left [slew_misses]
 set hold_left [hold_paths]
+set setup_left [setup_paths]
 set left_slew [llength $slew_left]
 set left_hold [llength $hold_left]
+set left_setup [llength $setup_left]
 set file [open $reports/left.txt w]
 puts $file "slew_pins_over_target $left_slew"
 foreach pin $slew_left {
@@ -162,9 +216,12 @@ foreach pin $slew_left {
 }
 puts $file "hold_endpoints_under_target $left_hold"
 foreach path $hold_left { puts $file [format "  %-50s %7.1f ps" [lindex $path 0] [lindex $path 1]] }
+puts $file "setup_endpoints_under_target $left_setup"
+foreach path $setup_left { puts $file [format "  %-50s %7.1f ps" [lindex $path 0] [lindex $path 1]] }
 close $file
-if {$left_slew || $left_hold} {
-    puts "WARNING: $left_slew pins over $slew_target ps and $left_hold endpoints under $hold_target ps of hold after the ECO"
+if {$left_slew || $left_hold || $left_setup} {
+    puts "WARNING: $left_slew pins over $slew_target ps, $left_hold endpoints under $hold_target ps of hold\
+        and $left_setup under $setup_target ps of setup after the ECO"
 }
 
 finish_stage $out/13_eco.odb
