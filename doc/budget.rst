@@ -306,6 +306,129 @@ the out bus keeps 9.1 ps in func, against the 11 ps that the rule gave it. In sc
 session reads 10.7 ps for it, but sign-off, with its own extraction, reads +4.1 ps at out_credit
 (runs/rob_vault_signoff.rst), since the flow repairs hold in func only.
 
-Flat timing of both rebuilt levels, the after figures of this record, has not run yet: the top
-has so far been laid out only as a trial on an earlier route of the partition
-(tanager_rob-grt-trial-1). It comes from the clean build of both levels.
+Flat timing after the rebudget
+------------------------------
+
+Flat timing ran on both rebuilt levels: rob_vault-final-3, which the clean build at commit
+9b057e2 made byte for byte, and tanager_rob-final-5, the ECO of commit 40960b4 on the clean
+build's top route (``make flat-timing CHECK_STAGE=final``, 13 minutes on 4 threads). The
+"before" figures are those of rob_vault-final-1 and tanager_rob-final-4 above.
+
+.. list-table:: Worst flat slack through each partition port group, over the four copies (ps)
+   :header-rows: 1
+
+   * - Group
+     - func setup SS, before
+     - func setup SS, after
+     - func hold FF, before
+     - func hold FF, after
+     - scan_shift setup SS, before
+     - scan_shift setup SS, after
+     - scan_shift hold FF, before
+     - scan_shift hold FF, after
+   * - vault_inputs
+     - 16.1 (u_vault2)
+     - 33.7 (u_vault0)
+     - 17.8 (u_vault1)
+     - 30.6 (u_vault1)
+     - 5,298.9
+     - 5,317.3
+     - 35.6
+     - 47.2
+   * - vault_outputs
+     - 336.4
+     - 377.4
+     - 88.4
+     - 91.3
+     - 5,641.6
+     - 5,681.9
+     - 70.7
+     - 74.7
+   * - out_bus
+     - 62.3
+     - 62.6
+     - 21.9
+     - 30.3
+     - 8,886.3
+     - 8,886.6
+     - 21.9
+     - 43.8
+   * - tag_credit
+     - 652.2
+     - 586.2
+     - 25.6
+     - 16.4
+     - 9,476.2
+     - 9,410.2
+     - 25.6
+     - 16.4
+   * - config
+     - 326.9
+     - 460.5
+     - 53.0
+     - 46.0
+     - 9,150.9
+     - 9,284.5
+     - 53.0
+     - 46.0
+   * - reset
+     - 243.1
+     - 243.3
+     - 181.5
+     - 96.7
+     - 9,067.1
+     - 9,067.3
+     - 181.5
+     - 96.7
+   * - scan
+     - 137.1
+     - 108.3
+     - 22.5
+     - 47.3
+     - 5,560.3
+     - 5,509.8
+     - 40.3
+     - 64.0
+
+Every group is positive in setup and hold at SS and FF, in both modes, at all four copies. Hold
+at SS is at least +38.7 ps in func and +119.2 ps in scan_shift. The vault inputs, the group that
+gave its slack to the top, went from +16.1 to +33.7 ps of flat setup: the top's new layout took
+less than the 69 ps more that the rule allowed it. tag_credit and config moved by up to 134 ps
+with the partition's new budgets and keep hundreds of ps. The smallest hold is tag_credit's
++16.4 ps at FF (u_vault2), against +25.6 ps before.
+
+Over the whole quadrant, flat timing gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS, before
+     - Setup WNS, after
+     - Hold WNS, before
+     - Hold WNS, after
+   * - SS func
+     - +16.1
+     - +0.1
+     - +23.8
+     - +29.4
+   * - SS scan_shift
+     - +817.0
+     - +794.3
+     - +30.6
+     - +44.1
+   * - FF func
+     - +252.1
+     - +219.6
+     - +6.1
+     - +1.8
+   * - FF scan_shift
+     - +989.3
+     - +979.4
+     - +8.1
+     - +8.1
+
+TNS is 0 in every row. The worst setup path is no longer at a partition: it runs from rsp_ready
+into response_merge's header read pointer (+0.1 ps), and from tag2_ready into the tag return
+credits (+0.2 ps). The worst hold, +1.8 ps at FF, runs from one of response_merge's beat registers
+to the scan input of the next. Both are the top's own paths, which its sign-off judges.

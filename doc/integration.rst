@@ -9,9 +9,8 @@ interface description, and the reasons behind the plan in the specification. The
 what a chip integrator needs beyond the hand-off views: GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and the SDC of each mode.
 
-Every figure measured on a layout names the run that made it. The latest layouts are
-rob_vault-final-1 and tanager_rob-final-4, and their figures will be replaced by those of the
-next build of both levels.
+Every figure measured on a layout names the run that made it. The layouts of this hand-off are
+rob_vault-final-3 and tanager_rob-final-5, and both give SIGNOFF PASS.
 
 Outline and pins
 ----------------
@@ -192,8 +191,7 @@ The top places its partitions on the same grid for the same reason.
        and M9 mesh, pins on M9
      - M1 to M9, x = 1.296 to 588.396 um, full height
 
-M8 and M9 carry power alone. On tanager_rob-final-4, signals used 1,432 um of M7 and no M8 or
-M9. The obstruction covers every metal layer over the whole block. No chip wire can cross a
+M8 and M9 carry power alone, and no signal was routed on them (tanager_rob-final-5). The obstruction covers every metal layer over the whole block. No chip wire can cross a
 quadrant, and every connection to it is made at the edge pins on M5 or the supply straps on M9.
 
 The project sets no keep-out outside the outline, and a copy needs none for its own cells. The
@@ -247,7 +245,7 @@ The insertion delay is the mean of the registers' clock arrivals, measured with 
 driving the clock pin. Skew is the spread over all registers of the clock, and port skew the
 largest distance of a register that starts or ends a port path from that mean.
 
-.. list-table:: Clock figures of tanager_rob-final-4, extracted
+.. list-table:: Clock figures of tanager_rob-final-5, extracted
    :header-rows: 1
 
    * - Corner
@@ -259,40 +257,40 @@ largest distance of a register that starts or ends a port path from that mean.
      - fabric_clk skew (ps)
      - fabric_clk port skew (ps)
    * - SS
-     - 395.1
-     - 358.9 to 446.9
-     - 88.0
-     - 49.2
-     - 81.8
-     - 7.8
-     - 4.0
+     - 415.0
+     - 382.7 to 467.4
+     - 84.7
+     - 21.4
+     - 113.0
+     - 10.7
+     - 5.9
    * - TT
-     - 288.6
-     - 257.9 to 333.5
-     - 75.5
-     - 43.0
-     - 60.3
-     - 7.8
-     - 4.1
+     - 300.5
+     - 275.4 to 344.8
+     - 69.5
+     - 15.5
+     - 82.8
+     - 9.7
+     - 5.2
    * - FF
-     - 229.1
-     - 201.7 to 269.7
-     - 68.0
-     - 39.4
-     - 48.4
-     - 8.1
-     - 4.3
+     - 236.7
+     - 215.4 to 277.0
+     - 61.5
+     - 14.1
+     - 66.4
+     - 9.3
+     - 4.9
 
 The specification limits port skew to 5% of the period (58.8 ps on core_clk, 125 ps on
 fabric_clk, 500 ps in scan_shift), and clock slew at the registers to 60 ps at TT
-(43.9 ps on tanager_rob-final-4). The worst core_clk port register is
-response_port/rsp_data[240], 49.2 ps after the mean at SS.
+(50.0 ps on tanager_rob-final-5). The worst core_clk port register is
+response_port/rsp_data[174], 21.4 ps after the mean at SS.
 
 Inside the quadrant, each partition's registers sit one partition insertion delay behind its
-clock pin. That delay is 189.9, 141.0 and 113.5 ps at SS, TT and FF (rob_vault-final-1, from
+clock pin. That delay is 192.4, 142.5 and 114.3 ps at SS, TT and FF (rob_vault-final-3, from
 the pin, without a driver). The trunk was balanced at SS, and the partition registers sit -4.2,
-+12.0 and +21.8 ps from the top's mean at SS, TT and FF (tanager_rob-cts-12, placement
-estimate).
++12.0 and +21.8 ps from the top's mean at SS, TT and FF (tanager_rob-cts-12, a placement
+estimate on the 16-header layout, not measured again since).
 
 Every port delay in the top's SDC counts from a reference register whose arrival is nearest the
 mean of its clock. The budgets therefore assume that the chip's registers on the far side of a
@@ -380,21 +378,21 @@ rate, rsp_ready high) at TT, divided by the 0.70 V of that corner.
      - Current per rail (mA)
      - Run
    * - One partition
-     - 62.1
-     - 88.7
-     - rob_vault-final-1
+     - 62.2
+     - 88.9
+     - rob_vault-final-3
    * - One quadrant
-     - 288.7
-     - 412
-     - tanager_rob-final-4
+     - 290.7
+     - 415
+     - tanager_rob-final-5
    * - One bump, mean over 33 per rail
      -
-     - 12.5
-     - tanager_rob-final-4
+     - 12.6
+     - tanager_rob-final-5
    * - Four quadrants
-     - 1,155
-     - 1,650
-     - tanager_rob-final-4
+     - 1,163
+     - 1,661
+     - tanager_rob-final-5
 
 The specification allows 3% of static drop per rail and splits it between the levels, 1.0% to
 the partition from its M6 pins and 2.0% to the quadrant from the bump points to the partition
@@ -412,26 +410,27 @@ network comes on top of it.
      - Run
    * - rob_vault, from its M6 pins
      - 1.0%
-     - 0.61% (4.3 mV)
-     - 0.83% (5.8 mV)
-     - rob_vault-final-1
+     - 0.76% (5.3 mV)
+     - 0.67% (4.7 mV)
+     - rob_vault-final-3
    * - tanager_rob, from the bump points
      - 2.0%
      - 1.90% (13.3 mV)
-     - 1.89% (13.3 mV)
-     - tanager_rob-final-4
+     - 1.90% (13.3 mV)
+     - tanager_rob-final-5
    * - Sum of the worst points
      - 3.0%
-     - 2.51%
-     - 2.72%
+     - 2.66%
+     - 2.57%
      -
    * - Left of the 3%
      - 0
-     - 0.49% (3.4 mV)
-     - 0.28% (2.0 mV)
+     - 0.34% (2.4 mV)
+     - 0.43% (3.0 mV)
      -
 
-The flow's own estimate (``make tanager_rob-ir``) reads 1.89% on each rail on the same layout.
+The flow's own estimate (``make tanager_rob-ir``) read 1.89% on each rail on tanager_rob-final-4
+and was not run again on tanager_rob-final-5.
 
 Resets
 ------
@@ -528,21 +527,21 @@ flops stay out of the chains.
      - 12 in partition N
      - core_clk
      - 320 to 321
-     - rob_vault-final-1
+     - rob_vault-final-3
    * - 87 to 48
      - 40 in the top
      - core_clk
-     - 376 to 377
-     - tanager_rob-final-4
+     - 407 to 408
+     - tanager_rob-final-5
    * - 88
      - 1 in the top
      - fabric_clk
      - 154
-     - tanager_rob-final-4
+     - tanager_rob-final-5
 
 Shift runs in the scan_shift mode, with test_mode and scan_en at 1 and both clocks at 10 ns on
-their own pins. Capture is timed by the func constraints. On tanager_rob-final-4, shift has
-+817.0 ps of setup slack at SS and +3.9 ps of hold slack at FF, and the scan shift simulation
+their own pins. Capture is timed by the func constraints. On tanager_rob-final-5, shift has
++794.3 ps of setup slack at SS and +1.8 ps of hold slack at FF, and the scan shift simulation
 passed on all 89 chains of the final netlist with no failure.
 
 Port budgets
@@ -693,13 +692,13 @@ These figures rest on views or models that are known to be approximate:
   assumption.
 - Every figure at SS, TT and FF that depends on wires. The kit has one set of extraction rules,
   so each level writes one SPEF that serves all three corners, and the wire capacitance is the
-  same at each (89.1 pF in the top, tanager_rob-final-4). This covers setup and hold, the clock
+  same at each (99.3 pF in the top, tanager_rob-final-5). This covers setup and hold, the clock
   insertion delays, skew and port skew, the flat timing, and the Liberty views of both levels,
   which were written from that SPEF.
-- Power (62.1 mW a partition, 288.7 mW a quadrant). The macros' power is what their typical
+- Power (62.2 mW a partition, 290.7 mW a quadrant). The macros' power is what their typical
   Liberty states and an estimate of 1.5 mW for each, and the activity comes from a simulation
   without cell delays, so glitch power is left out.
-- Static drop (0.61% and 0.83%, 1.90% and 1.89%). It rests on the power above and on the bump
+- Static drop (0.76% and 0.67%, 1.90% and 1.90%). It rests on the power above and on the bump
   plan of the Power section. The flow's own estimate also gives M8 and M9 the sheet resistance
   of M7, which the kit leaves out.
 - Cell counts from synthesis, which the specification treats as estimates.
@@ -707,9 +706,9 @@ These figures rest on views or models that are known to be approximate:
 Checks not run
 --------------
 
-Sign-off's pending list is empty, and both levels gave SIGNOFF PASS on their latest layouts
-(rob_vault-final-1 and tanager_rob-final-4). The following was not checked or was checked only
-in part.
+Both levels gave SIGNOFF PASS on the layouts of this hand-off (rob_vault-final-3 and
+tanager_rob-final-5), and sign-off's pending list holds no sign-off check. The following was
+not checked or was checked only in part.
 
 .. list-table::
    :header-rows: 1
@@ -720,18 +719,24 @@ in part.
      - Not applicable at both levels, because the kit has no antenna rules
    * - Frozen, rebuilt and faults checks of sign-off
      - Not applicable, because neither configuration names anything for them. The partition's
-       levels and goals checks were not applicable on its last run
+       levels check is not applicable, since it holds no hardened block
    * - DRC
      - Sampled on 177 of the top's 885 windows and 36 of the partition's 120. Markers in rules
-       that stock blocks break too are not judged (788,650 in 17 rules at the top). The SRAM
+       that stock blocks break too are not judged (790,485 in 17 rules at the top). The SRAM
        macros are black boxes. Nothing across the outline is checked
    * - LVS
      - The kit has no LVS deck. Metal and vias were traced to the cells' pins, and no device
        was extracted. The top traces the partition to its pins only, and the SRAM macros are
        black boxes
    * - ``make signoff``
-     - Not run from end to end on the current layouts. Both levels were rebuilt from clean
-       clones and compared with the working build, which is not a sign-off
+     - Run from a clean clone at commit 9b057e2. It rebuilt both levels and signed the partition
+       off. Its top came from the ECO of that commit, which left setup 2.1 ps short; its top
+       sign-off was stopped and the own checks after it did not run there. tanager_rob-final-5
+       is the ECO of commit 40960b4 on that build's routed top, signed off in the working build,
+       where the own checks also ran
+   * - Liberty against flat timing
+     - ``make liberty-compare`` fails: the views leave the SDC's derates out and give outputs a
+       late arc alone (Timing views)
    * - Flat timing
      - Run at SS and FF only, with one SPEF per level for both corners
    * - Power integrity
@@ -743,19 +748,12 @@ in part.
      - The bump plan, the clock balance against the chip's registers and the reset connections
        of the sections above are assumptions of the quadrant's sign-off, not checked by it
 
-These points stay open (the run records tanager_rob routing, Open, and tanager_rob clock tree,
-Open):
+These points stay open:
 
-- Hold at FF is met by 3.9 ps. Routes of the same global route moved hold by up to 5 ps at
-  endpoints that no edit touched.
+- Hold at FF is met by 1.8 ps at the top, at ten register-to-scan-input paths in response_merge
+  and the staging write data that hold no cell for the ECO to slow (the run record tanager_rob
+  closure, Clean build). Routes of one global route have moved hold by up to 5 ps.
+- Setup at SS is met by 7.2 ps at the top and by 0.1 ps in flat timing, on the path from
+  rsp_ready into response_merge's header read pointer.
 - The drop margin is small, 1.90% against 2.0%, and is set by the bump columns' distance from
   the partitions' centres.
-- The partitions' clock pins are not alike after routing. At global route, u_vault0 and
-  u_vault3 were 12 to 17 ps after u_vault1 and u_vault2 at SS (tanager_rob-route-11).
-- core_clk port skew is inside the specification's 58.8 ps but over the 30 ps that the flow aims
-  for (49.2 ps at SS on tanager_rob-final-4).
-
-The routing record's last open point, a rebudget of the partition's ports from flat timing, has
-since been made in the partition's constraints (the specification, Port budgets, and the port
-budget record). The partition has been laid out under it (rob_vault-final-2, SIGNOFF PASS), the
-top not yet, so the figures of this document still come from the layouts before it.

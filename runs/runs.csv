@@ -74,3 +74,6 @@ tanager_rob-eco-trial-1,2929e77,tanager_rob,13_eco,32.8,0.0,-3.8,,,83316.9,,"the
 rob_vault-eco-5,9b057e2,rob_vault,13_eco,,,,,0,9993.0,,"hold against the stricter minimum of func and scan_shift for each port group: 8 slew drivers to SLVT, 32 hold buffers, 86 nets routed clean in 9 minutes on 8 threads"
 rob_vault-final-3,9b057e2,rob_vault,12_final,27.0,0.0,8.0,0,0,9993.0,3651.3,"sign-off of every check in 15 minutes on 4 threads: SIGNOFF PASS, 28 passed; setup +27.0 ps at SS; hold +8.0 ps at FF in both modes (scan_shift was +4.1); port skew 21.0 ps; IR 0.76% VDD, 0.67% VSS; power 62.2 mW; DRC 0 on 36 of 120 windows; the clean build at 9b057e2 made identical views"
 tanager_rob-grt-5,9b057e2,tanager_rob,10_grt,2.0,0.0,14.9,0,,83316.9,10565.3,"on rob_vault-final-3's views: 60,975 cells; 7,162 and 709 hold buffers in two rounds to 15 ps; worst setup rsp_ready to response_merge headers read pointer, behind two hold buffers; port skew 28.2 ps at SS; clock slew 50.4 ps at TT; 59 minutes on 8 threads beside the clean build, which repeated it exactly"
+tanager_rob-route-5,9b057e2,tanager_rob,11_route,-2.1,-2.1,1.8,,0,83316.9,,"the clean build's detailed route of grt-5 in 69 minutes with extraction on 8 threads, clean; own extraction: setup -2.1 ps at SS (rsp_ready through two hold buffers into response_merge's header read pointer), hold +1.8 ps at FF; port skew 21.4 ps at SS; clock slew 50.0 ps at TT; no scan input among the hold paths under 5 ps; hold is the FF figure"
+tanager_rob-eco-5,40960b4,tanager_rob,13_eco,7.2,0.0,1.8,,,83316.9,,"ECO by query on route-5 with the setup pass and the data-path fix, 5 minutes on 8 threads: 5 slew, 1 hold and 2 setup swaps, no new cell; left 4 test-enable pins at 306 to 309 ps and 10 hold endpoints at +1.8 to +4.9 ps with no cell to slow; the clean build's ECO at 9b057e2 had made the 5 slew swaps alone and left setup at -2.1 ps; setup and hold are sign-off's"
+tanager_rob-final-5,40960b4,tanager_rob,12_final,7.2,0.0,1.8,0,0,83316.9,10448.1,"sign-off of every check in 48 minutes on 8 threads: SIGNOFF PASS, 29 passed; setup +7.2 ps at SS, hold +1.8 ps at FF in both modes; scan_shift setup +794.3 ps; port skew 21.4 ps at SS; clock slew 50.0 ps at TT; IR 1.90% VDD, 1.90% VSS; power 290.7 mW; DRC 0 on 177 of 885 windows; 60,977 cells; flat timing +0.1 ps setup at SS and +1.8 ps hold at FF; hold is the worst of both modes at FF"

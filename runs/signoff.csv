@@ -19,16 +19,16 @@ tanager_rob,bench_cycles,9601
 tanager_rob,bench_head_latency_cycles,11
 tanager_rob,bench_port_gbps,217.6
 tanager_rob,bench_vault_gbps,108.8
-tanager_rob,cell_area_um2,9159.23
+tanager_rob,cell_area_um2,10448.1
 tanager_rob,core_area_um2,83316.9
 tanager_rob,die_area_um2,85276
 tanager_rob,excepted_endpoints,490
 tanager_rob,exceptions,16
-tanager_rob,hold_slack_ns,0.003938
+tanager_rob,hold_slack_ns,0.001814
 tanager_rob,max_delays_ns,1.176
 tanager_rob,period_ns,1.176
-tanager_rob,power_mw,288.701
-tanager_rob,setup_slack_ns,0.050476
-tanager_rob,synth_cells,40640
-tanager_rob,timed_endpoints,68038
-tanager_rob,wire_length_um,493415
+tanager_rob,power_mw,290.73
+tanager_rob,setup_slack_ns,0.007152
+tanager_rob,synth_cells,44302
+tanager_rob,timed_endpoints,74108
+tanager_rob,wire_length_um,543957

@@ -133,3 +133,128 @@ The global route stage now times the scan inputs from 20 ps before the reference
 session (commit f49586f), so that their hold repair keeps 20 ps more than the others. It
 has not been through a route yet. The trial was not signed off: its partition views predate the
 partition's ECO, and the top was not laid out again on rob_vault-final-2 in this session.
+
+Clean build
+-----------
+
+The clean build at commit 9b057e2 laid the top out on rob_vault-final-3 (the same views as the
+working build's). Global route (tanager_rob-grt-5) came out the same in both builds: 60,975
+cells, 7,871 hold buffers in two rounds, setup +2.0 ps at SS, hold +14.9 ps at FF, port skew
+28.2 ps at SS. The scan inputs' hold, repaired from 20 ps early, held after routing: no scan
+input endpoint is among the hold paths under 5 ps. The route (tanager_rob-route-5) was clean in
+69 minutes, with extraction, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route
+     - Route, own extraction
+   * - Setup, SS
+     - +2.0 ps
+     - -2.1 ps, rsp_ready to response_merge's header read pointer
+   * - Hold, FF
+     - +14.9 ps
+     - +1.8 ps, a beat entry's scan input
+   * - Port skew, core_clk, SS
+     - 28.2 ps
+     - 21.4 ps
+   * - Clock slew at registers, TT
+     - 50.4 ps
+     - 50.0 ps
+
+Unlike the trial, setup lost 4 ps in routing. The path from rsp_ready runs through two hold
+buffers on the port's net (52 ps) that the hold repair put there for another of the port's
+endpoints, and its capture register's clock arrives 64 ps before the reference register's.
+
+The ECO of commit 9b057e2 mended slew alone (5 swaps) and left the setup miss, because it had
+no setup pass. Reading its results showed two faults in the hold pass as well:
+
+- ``-slack_max`` and a pin's slack properties are in the SDC's unit (ps), but the script gave
+  and read them in seconds. The hold pass therefore saw only endpoints below 0 ps, and its 40 ps
+  setup reserve never applied.
+- A path's pins run from its endpoint back to the clock's source. The loop that was meant to
+  start at the endpoint started at the clock root. With the unit fixed, its first run slowed
+  four clock buffers (the register tree's feed and three partition balance buffers).
+
+Commit 40960b4 takes only the data part of each path (from the endpoint back to the launching
+register's clock pin or the input port), keeps registers at their flavour, reads slack in ps,
+and adds a setup pass: on each path under 5 ps, the data cell nearest the endpoint with at least
+20 ps of hold slack goes one flavour faster. On the same route (tanager_rob-eco-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Slew
+     - Hold
+     - Setup
+     - Left
+   * - Commit 9b057e2, in the clean build
+     - 5 swaps
+     - none seen
+     - no pass
+     - setup -2.1 ps at SS; 4 pins 306 to 309 ps
+   * - Commit 40960b4, in the working build
+     - 5 swaps
+     - 1 swap
+     - 2 swaps (response_merge AND3 gates before the read pointer)
+     - 10 hold endpoints at +1.8 to +4.9 ps at FF with no cell to slow; the same 4 pins
+
+The four pins left over 304 ps are test enables of clock gate copies on one net, 306.5 to
+309.2 ps against the 320 ps limit, behind a BUFx16f that is already SLVT.
+
+Sign-off of tanager_rob-final-5
+-------------------------------
+
+The final stage took the ECO's database of commit 40960b4 (tanager_rob-eco-5) to GDS in the
+working build, whose partition is the clean build's. Sign-off of every check, with the figures
+recorded, took 48 minutes on 8 threads::
+
+    signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --record \
+        --out build/signoff/tanager_rob_full6
+    SIGNOFF PASS tanager_rob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tanager_rob-final-4 (16-header RTL)
+     - tanager_rob-final-5
+   * - Setup, func, SS
+     - +50.5 ps
+     - +7.2 ps, rsp_ready to response_merge's header read pointer
+   * - Hold, func, FF
+     - +3.9 ps
+     - +1.8 ps, a beat register to the next one's scan input
+   * - Hold, func, SS
+     - +23.8 ps
+     - +29.4 ps
+   * - Setup, scan_shift, SS
+     - +817.0 ps
+     - +794.3 ps
+   * - Port skew, core_clk, SS
+     - 49.2 ps
+     - 21.4 ps (limit 58.8)
+   * - Clock slew at registers, TT
+     - 43.9 ps
+     - 50.0 ps (limit 60)
+   * - Worst slew
+     - under 320 ps
+     - 309 ps at FF, a clock gate copy's test enable (limit 320)
+   * - Static IR drop, VDD / VSS
+     - 1.90% / 1.89%
+     - 1.90% / 1.90% (limit 2.0%)
+   * - Power, workload run at TT
+     - 288.7 mW
+     - 290.7 mW
+   * - Cells
+     - 51,138
+     - 60,977
+   * - DRC, LVS
+     - clean
+     - clean (the deck on 177 of 885 windows)
+
+Setup at SS is 43 ps lower than on the 16-header layout, and flat timing reads it as +0.1 ps on
+the same path. Hold at FF is under the 5 ps that the ECO aims for at ten endpoints, all paths
+from a register's output to the next register's scan input with no cell between them.

@@ -16,20 +16,28 @@ again on the 32-header RTL (57e2bae) with the same results.
 
 Where things stand:
 
+- **Both levels give SIGNOFF PASS on the current RTL and layout**: rob_vault-final-3 (commit
+  9b057e2, 28 checks) and tanager_rob-final-5 (commit 40960b4, 29 checks), each in both modes
+  (runs/rob_vault_signoff.rst, runs/tanager_rob_closure.rst).
 - The header FIFO is back at 32 headers, so staging fills all 128 entries (runs/header_fifo.rst).
 - The partition's ports were rebudgeted once from flat timing (doc/budget.rst, the port budget
-  record), and the partition was laid out again under the new budgets, with a frozen outline and
-  views that carry pin limits: rob_vault-final-2 gives SIGNOFF PASS (runs/rob_vault_signoff.rst).
+  record). Flat timing after the rebudget is positive at every partition port group, in setup and
+  hold, at SS and FF, in both modes, at all four copies.
 - The top's closure no longer rests on an edit list of one route. The global route stage repairs
-  slew and load with a margin and hold to 15 ps, and the ECO stage finds the last misses by query
-  on the routed database and mends them by threshold flavour.
-- **The top is not signed off on the current RTL and partition.** Its last sign-off,
-  tanager_rob-final-4 (SIGNOFF PASS), was on the 16-header RTL and rob_vault-final-1. A trial
-  layout of the new top, on partition views from before the partition's ECO, routed clean with
-  setup +32.8 ps at SS, but missed hold by up to 3.8 ps at five scan inputs
-  (tanager_rob-route-trial-1, runs/tanager_rob_closure.rst); the global route stage now repairs
-  those with 20 ps more. The flat timing after the rebudget and `make signoff` from a clean
-  checkout have not run yet.
+  slew and load with a margin and hold to 15 ps, and the ECO stage finds the last slew, hold and
+  setup misses by query on the routed database and mends them by threshold flavour (8 swaps on
+  tanager_rob-final-5).
+- `make signoff` ran from a clean clone at commit 9b057e2 (the clean build). It rebuilt both
+  levels in 3 h 26 min and signed the partition off (SIGNOFF PASS), and its layouts are the ones
+  above. Its top, from the ECO of that commit, missed setup by 2.1 ps at SS in the flow's own
+  timing. The ECO was then fixed (commit 40960b4) and run on the clean build's routed top in the
+  working build: tanager_rob-final-5. The clean build's own top sign-off and later steps were
+  stopped for memory and did not finish; the own checks ran on tanager_rob-final-5 instead. A
+  clean build that ends in SIGNOFF PASS at both levels at one commit is still open.
+- The top's Liberty views miss flat timing by up to 50 ps at the inputs, because the timing
+  model writer leaves the SDC's derates out, and its outputs' hold arcs are late-only
+  (doc/integration.rst, Timing views). `make liberty-compare` measures this and fails; it is a
+  listed miss.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -40,23 +48,23 @@ Where things stand:
 | Staging fill, rsp_ready held low | all 128 entries usable | highest occupancy 125 beats (61 with 16 headers) | `make staging-probe` at 57e2bae |
 | Coverage | 90% of lines and branches | 100% and 99.25% | sign-off coverage at 57e2bae |
 | Mutants | 26 of 30, 14 of 20 in control | 28, 17 | sign-off mutants at 57e2bae |
-| rob_vault setup SS, hold FF | no miss | +27.1 ps; +8.0 ps func, +4.1 ps scan_shift | rob_vault-final-2 |
-| tanager_rob setup SS, hold FF | no miss | +50.5 ps, +3.9 ps (16-header RTL) | tanager_rob-final-4 |
-| Flat setup SS, hold SS and FF, func | no miss | +16.1 ps, +23.8 ps, +6.1 ps (before the rebudget) | `make flat-timing` on rob_vault-final-1 and tanager_rob-final-4 |
-| Port skew, core_clk, SS | at most 58.8 ps | 21.0 (rob_vault, worst corner), 49.2 (tanager_rob) | rob_vault-final-2, tanager_rob-final-4 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.76% VDD, 0.67% VSS; 1.90% VDD, 1.89% VSS | rob_vault-final-2, tanager_rob-final-4 |
-| Power, workload at TT | | 62.2 mW a partition; 288.7 mW in all (16-header RTL) | rob_vault-final-2, tanager_rob-final-4 |
-| DRC, LVS | clean | 0 and clean at both levels | rob_vault-final-2 (36 of 120 windows), tanager_rob-final-4 (177 of 885) |
-| Partition outline | die area at most 10,460 um2 | core 141.26 x 70.74 um, die 143.42 x 72.90 um (10,456 um2), frozen | rob_vault-final-2 |
-| Top outline | die area at most 85,300 um2 | core 586.66 x 142.02 um, die 589.25 x 144.72 um (85,276 um2) | tanager_rob-final-4 |
+| rob_vault setup SS, hold FF | no miss | +27.0 ps; +8.0 ps in func and scan_shift | rob_vault-final-3 |
+| tanager_rob setup SS, hold FF | no miss | +7.2 ps, +1.8 ps in func and scan_shift | tanager_rob-final-5 |
+| Flat setup SS, hold SS and FF, func | no miss | +0.1 ps, +29.4 ps, +1.8 ps; partition groups at least +33.7 ps setup and +16.4 ps hold | `make flat-timing` on rob_vault-final-3 and tanager_rob-final-5 |
+| Port skew, core_clk, SS | at most 58.8 ps | 21.0 (rob_vault, worst corner), 21.4 (tanager_rob) | rob_vault-final-3, tanager_rob-final-5 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.76% VDD, 0.67% VSS; 1.90% VDD, 1.90% VSS | rob_vault-final-3, tanager_rob-final-5 |
+| Power, workload at TT | | 62.2 mW a partition; 290.7 mW in all | rob_vault-final-3, tanager_rob-final-5 |
+| DRC, LVS | clean | 0 and clean at both levels | rob_vault-final-3 (36 of 120 windows), tanager_rob-final-5 (177 of 885) |
+| Partition outline | die area at most 10,460 um2 | core 141.26 x 70.74 um, die 143.42 x 72.90 um (10,456 um2), frozen | rob_vault-final-3 |
+| Top outline | die area at most 85,300 um2 | core 586.66 x 142.02 um, die 589.25 x 144.72 um (85,276 um2) | tanager_rob-final-5 |
 | Channels between partitions | at most 10 um | 4.32 um | `make check-targets-top` |
 | Partition size | about 20,000 cells | 17,602 logic cells, 24,345 in all | rob_vault synthesis |
 | Top size | planned 45,000 cells, ceiling 67,500 | 41,738 without buffers and ties, 44,302 in all | tanager_rob synthesis at 57e2bae |
-| SLVT share | at most 25% of cells | 0.1% (rob_vault), 0.1% (tanager_rob) | `make check-routing-rob_vault`, `make check-targets-top` on tanager_rob-final-4 |
-| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top, 41 own of 154 to 377 | `make scan-sim-tanager_rob` on the final netlists (tanager_rob-final-4) |
+| SLVT share | at most 25% of cells | 0.1% of 26,125 (rob_vault), 0.0% of 60,975 (tanager_rob) | both targets checks on rob_vault-final-3 and tanager_rob-final-5 |
+| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top, 41 own of 154 to 408; every chain flushed | `make scan-sim-rob_vault`, `make scan-sim-tanager_rob` on rob_vault-final-3 and tanager_rob-final-5 |
 | Routing layers | M2 to M6 partition, M2 to M7 top, M8 and M9 power | met | both targets checks |
-| Slew | at most 320 ps | 0 pins over at both levels; partition pins now limited in its Liberty | rob_vault-final-2, tanager_rob-final-4 |
-| Sign-off | SIGNOFF PASS on both levels | rob_vault PASS (rob_vault-final-2); tanager_rob not signed off on the current RTL | runs/rob_vault_signoff.rst |
+| Slew | at most 320 ps | 0 pins over; worst 288 ps (rob_vault), 309 ps (tanager_rob, a clock gate's test enable at FF) | rob_vault-final-3, tanager_rob-final-5 |
+| Sign-off | SIGNOFF PASS on both levels | PASS at both levels (rob_vault-final-3, tanager_rob-final-5); not yet from one clean build | runs/rob_vault_signoff.rst, runs/tanager_rob_closure.rst |
 
 ## RTL freeze
 
