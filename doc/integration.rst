@@ -302,7 +302,7 @@ could be met at one corner only, because long trunk wires scale less with the co
 register tree does (the run record tanager_rob clock tree, Trunk). A chip tree meets the same
 limit, and whatever remains at the other corners must come out of the port budgets.
 
-The Liberty views of the tanager_rob-final-4 hand-off give core_clk a min_clock_tree_path and a
+The Liberty views of the tanager_rob-final-5 hand-off give core_clk a min_clock_tree_path and a
 max_clock_tree_path that the timing model writer does not set to the mean. At TT and FF the
 minimum exceeds the maximum. The table above is the figure to balance against.
 
@@ -628,47 +628,48 @@ The budgets are what the quadrant was signed off against. A chip that uses less 
 a budget allows needs nothing more. A chip that needs more must have the quadrant timed again
 with the new numbers. The slack below shows how much room each group has inside the quadrant.
 
-.. list-table:: Worst slack through the ports in func mode, tanager_rob-final-4 (ps)
+.. list-table:: Worst flat slack through the ports in func mode, tanager_rob-final-5 (ps)
    :header-rows: 1
 
    * - Ports
      - Setup, SS
      - Hold, FF
    * - Vault inputs
-     - +62.9 to the partition pin, +16.1 flat
-     - +8.9 to the partition pin, +17.8 flat
+     - +33.7
+     - +30.6
    * - Vault outputs
-     - +329.4
-     - +114.4
-   * - rsp_ready, tagL_ready
-     - +50.5
-     - +19.9
-   * - Response and tag outputs
-     - +220.0
-     - +60.4
+     - +377.4
+     - +91.3
+   * - rsp_ready
+     - +0.1
+     - +61.4
+   * - tagL_ready
+     - +0.2
+     - +62.4
+   * - Response outputs
+     - +249.5
+     - +44.0
+   * - Tag outputs
+     - +241.4
+     - +63.9
    * - AHB inputs
-     - +633.3
-     - +17.8
+     - +636.7
+     - +19.1
    * - AHB outputs
-     - +771.0
-     - +69.6
-   * - scan_in
-     - +212.3
-     - +3.9
-   * - scan_out
-     - +131.2
-     - +57.6
+     - +771.3
+     - +68.1
 
-The flat figures come from ``make flat-timing`` on rob_vault-final-1 and tanager_rob-final-4,
-which times the vault inputs into the partitions' registers. The vault inputs and rsp_ready
-leave the least setup room, and a chip should not plan on more outside time there.
+The figures come from the flat sessions of ``make liberty-compare`` on rob_vault-final-3 and
+tanager_rob-final-5, which time each port into the registers of the top and of the partitions.
+rsp_ready and tagL_ready leave no setup room (+0.1 and +0.2 ps), and the vault inputs little,
+so a chip should not plan on more outside time there.
 
 An integrator may change the following without new timing of the quadrant:
 
 - The drivers and loads at the ports, as long as the chip's own timing with the quadrant's
   Liberty meets the budgets. The views that the current flow writes carry the kit's
   max_transition on every input and, on every output, its driver's max_capacitance less the
-  block's own wire load. The views of the tanager_rob-final-4 hand-off carry no pin limits.
+  block's own wire load.
 - Slower clocks. Every setup check and crossing bound was met at the nominal periods. The reset
   lengths then count the slower cycles, and the register read latency of the interface
   description grows with them.
@@ -679,6 +680,166 @@ chip's registers. A chip with more must take it from the budgets.
 
 The partition has budgets of its own for the paths between it and the top, rebudgeted once from
 flat timing (the specification, Port budgets). They do not change the top's budgets above.
+
+Timing views
+------------
+
+Each level's Liberty view of a corner is written by OpenSTA's timing model writer from the routed
+database and its SPEF, in a session with that corner alone, under the func SDC without its
+driving cells, which the writer would count into every arc. The arcs carry the clock's insertion
+delay, so a chip must time the views with propagated clocks. With an ideal clock, OpenSTA takes
+the model's clock tree path out of its arcs again. Inputs carry the kit's 320 ps max_transition
+and outputs their driver's max_capacitance less the block's own wire load. The clock tree paths
+and the .latency files are measured without a driver at the clock pin, so they read 36 ps less
+than the Clocks table at SS (379.0 ps).
+
+``make liberty-compare`` times the top's Liberty in a wrapper under the func SDC, with each
+port delay moved by its reference register's early or late latency, and compares each port's
+worst setup and hold slack with flat timing of the same build. Its tolerance is 10 ps, the
+difference that remains at output setup and, with the derates removed from both sessions, at the
+inputs. On this hand-off it fails at every group:
+
+.. list-table:: The top's Liberty against flat timing, largest difference at one port, model less flat (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Setup, SS
+     - Hold, SS
+     - Setup, FF
+     - Hold, FF
+   * - Vault inputs
+     - +48.7
+     - +38.9
+     - +31.3
+     - +18.9
+   * - Vault outputs
+     - +8.8
+     - +21.0
+     - -0.9
+     - +16.6
+   * - rsp_ready
+     - +38.3
+     - +31.1
+     - +24.2
+     - +12.7
+   * - Response outputs
+     - +9.1
+     - +22.9
+     - -0.4
+     - +14.8
+   * - tagL_ready
+     - +37.5
+     - +32.7
+     - +26.7
+     - +14.5
+   * - Tag outputs
+     - +9.1
+     - +20.4
+     - -0.3
+     - +14.3
+   * - AHB inputs
+     - +22.9
+     - +21.5
+     - +14.0
+     - +10.1
+   * - AHB outputs
+     - +9.4
+     - +159.6
+     - +2.7
+     - +80.8
+
+The differences have two causes, read from OpenSTA's model writer and confirmed by measurement:
+
+- The writer sets the SDC's derates aside while it builds the model, so the setup and hold arcs
+  are underated. A chip's timer derates the model's delay arcs with its own cell derate but not
+  its check arcs. With the derates removed from both sessions, the inputs agree within 5.3 ps.
+- Each output has one clock-to-output arc, from the late path. Hold at the outputs is therefore
+  read from the late arc, and is optimistic by 14 to 23 ps, and by up to 160 ps at ahb_hreadyout,
+  whose early path is much shorter than its late one.
+
+36 AHB inputs have no arcs (ahb_hburst, ahb_hprot, ahb_htrans[0] and ahb_hwdata[31:4]), since
+the design does not read them, and flat timing leaves them unconstrained as well. VDD and VSS
+appear in the views as plain input pins.
+
+Until the views are mended, a chip that times the quadrant from its Liberty must allow 50 ps of
+setup and 40 ps of hold at the inputs and 25 ps of hold at the outputs (160 ps at ahb_hreadyout)
+at SS, or time the boundary flat from the hand-off's netlists and SPEFs. A mended writer session,
+which adds each input's measured derate difference to its check arcs and writes a second view of
+the early clock-to-output arcs for a chip's min analysis, was tried on the tanager_rob-final-4
+views and met the 10 ps tolerance at every group and corner, but is not in this hand-off.
+
+The SDC of each mode in the hand-off stands alone. The project's SDC finds its reference
+registers through a helper of the sign-off tool, and the hand-off copy names the register that
+the helper found on the routed tree and propagates the clocks, as the helper does once the tree
+is built. The partition's func copy gave the same worst setup and hold slack as the original.
+
+Hand-off files
+--------------
+
+.. list-table:: Hand-off files, ``make handoff`` at commit ee70357 on rob_vault-final-3 and tanager_rob-final-5
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - Bytes
+   * - rob_vault
+     - rob_vault.gds
+     - 46,108,596
+   * - rob_vault
+     - rob_vault.lef
+     - 73,274
+   * - rob_vault
+     - rob_vault_SS.lib, _TT.lib, _FF.lib
+     - 389,338; 388,981; 388,900
+   * - rob_vault
+     - rob_vault.v
+     - 4,770,877
+   * - rob_vault
+     - rob_vault.spef
+     - 47,145,402
+   * - rob_vault
+     - rob_vault.func.sdc, .scan_shift.sdc
+     - 2,460; 2,469
+   * - tanager_rob
+     - tanager_rob.gds
+     - 209,881,936
+   * - tanager_rob
+     - tanager_rob.lef
+     - 255,902
+   * - tanager_rob
+     - tanager_rob_SS.lib, _TT.lib, _FF.lib
+     - 1,185,429; 1,184,958; 1,183,799
+   * - tanager_rob
+     - tanager_rob.v
+     - 11,853,853
+   * - tanager_rob
+     - tanager_rob.spef
+     - 133,460,696
+   * - tanager_rob
+     - tanager_rob.func.sdc, .scan_shift.sdc
+     - 5,619; 4,923
+   * - timing
+     - budget.rst (the port budget record)
+     - 10,605
+   * - timing
+     - summary.txt (flat timing)
+     - 2,555
+   * - timing
+     - flat_SS_func_paths.rpt, flat_SS_scan_shift_paths.rpt
+     - 59,190; 59,885
+   * - timing
+     - flat_FF_func_paths.rpt, flat_FF_scan_shift_paths.rpt
+     - 57,211; 58,054
+   * - timing
+     - liberty_against_flat.txt
+     - 6,271
+   * - top
+     - commit.txt, manifest.sha256
+     - 41; 2,444
+
+The netlists are written without taps, fill and decap, as the checks read them. The top's GDS
+holds the partitions' layout, the SPEF of each level holds its own nets, and the top's netlist
+instantiates rob_vault four times.
 
 Estimates
 ---------
@@ -707,7 +868,8 @@ Checks not run
 --------------
 
 Both levels gave SIGNOFF PASS on the layouts of this hand-off (rob_vault-final-3 and
-tanager_rob-final-5), and sign-off's pending list holds no sign-off check. The following was
+tanager_rob-final-5). Sign-off's pending list holds one row, the project's own Liberty
+comparison, and no sign-off check. The following was
 not checked or was checked only in part.
 
 .. list-table::

@@ -32,12 +32,15 @@ Where things stand:
   above. Its top, from the ECO of that commit, missed setup by 2.1 ps at SS in the flow's own
   timing. The ECO was then fixed (commit 40960b4) and run on the clean build's routed top in the
   working build: tanager_rob-final-5. The clean build's own top sign-off and later steps were
-  stopped for memory and did not finish; the own checks ran on tanager_rob-final-5 instead. A
-  clean build that ends in SIGNOFF PASS at both levels at one commit is still open.
+  stopped for memory and did not finish; the own checks ran on tanager_rob-final-5 instead, and
+  all passed (runs/clean_build.rst). A clean build that ends in SIGNOFF PASS at both levels at
+  one commit is still open.
 - The top's Liberty views miss flat timing by up to 50 ps at the inputs, because the timing
   model writer leaves the SDC's derates out, and its outputs' hold arcs are late-only
   (doc/integration.rst, Timing views). `make liberty-compare` measures this and fails; it is a
-  listed miss.
+  listed miss in signoff/pending.
+- `make handoff` ran at commit ee70357 on both layouts above and wrote 26 files
+  (doc/integration.rst, Hand-off files). Release 1.0 has not been made.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -95,7 +98,8 @@ by side on 12 threads (about 8 minutes). Each step's log is in build/ci/logs/. I
 Other targets: `make rob_vault-dpl` and `make tanager_rob-dpl` (flow to detailed placement), `make
 rob_vault-final` and `make tanager_rob-final` (to GDS), `make signoff` (both levels to GDS,
 sign-off's full run on each and the own checks), `make handoff` (GDS, LEF, Liberty, netlist, SPEF
-and SDC of both levels), `make model` (Murphi models), `make tanager_rob-ir` (the flow's own drop
+and standalone SDC of both levels, with the budget record, flat timing reports and the Liberty
+comparison), `make liberty-compare` (the top's Liberty against flat timing at its ports), `make model` (Murphi models), `make tanager_rob-ir` (the flow's own drop
 estimate of the top from the bump plan), `make staging-probe` (staging's highest occupancy on the
 RTL bench), `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`,
 `make xprop`, `make flat-timing` (these four read the final databases, or the stage that
@@ -112,6 +116,6 @@ changes.
 | constraints/ | SDC for each level and mode |
 | flow/ | Yosys and OpenROAD scripts, one per stage, and flow/flow.mk |
 | signoff/ | sign-off configurations, locked limits and signoff/pending |
-| tests/ | scan shift simulation and four-state reset simulation |
+| tests/ | scan shift simulation, four-state reset simulation, staging probe and the Liberty comparison |
 | doc/ | specification, interface description, port budget record, integration notes, design review |
 | runs/ | table of runs, run records and layout pictures |
