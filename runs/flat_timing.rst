@@ -201,6 +201,29 @@ as in the top's own report. At SS it is scan_in[48] to lane 0's input_data[48], 
 sign-off puts at -0.2 ps. Flat, the SDC's input delays count from a mean clock arrival that
 includes the partitions' registers, which moves this port path by about 6 ps.
 
+After the rebudget
+------------------
+
+On rob_vault-final-3 and tanager_rob-final-5 (``make flat-timing CHECK_STAGE=final``, 13 minutes
+on 4 threads), from build/flat/summary.txt::
+
+    corner mode       setup_wns  setup_tns  hold_wns   hold_tns  verdict
+    SS  func             0.1        0.0      29.4        0.0  PASS
+    SS  scan_shift     794.3        0.0      44.1        0.0  PASS
+    FF  func           219.6        0.0       1.8        0.0  PASS
+    FF  scan_shift     979.4        0.0       8.1        0.0  PASS
+
+    SS  func       vault_inputs        33.7 u_vault0      121.9 u_vault1
+    SS  func       out_bus             62.6 u_vault0       38.7 u_vault1
+    FF  func       tag_credit         877.0 u_vault1       16.4 u_vault2
+    FF  func       out_bus            556.4 u_vault0       30.3 u_vault1
+
+Every partition port group is positive at both corners in both modes (the port budget record,
+Flat timing after the rebudget, has the whole table). The worst paths are the top's own: setup
+from rsp_ready into response_merge's header read pointer (+0.1 ps, +7.2 ps in the top's
+sign-off), and hold from one beat register to the next one's scan input (+1.8 ps, the same in
+the top's sign-off).
+
 Not checked
 -----------
 
