@@ -26,18 +26,28 @@ proc corner_libs {vt corner} {
     return $files
 }
 
+# A hardened partition's view gives each output one clock-to-output arc, from its latest path.
+# Its _min library beside it holds the earliest, which the early (hold) analysis takes.
+proc read_macro_liberty {macro {corner ""}} {
+    set lib [macro_lib $macro]
+    set min_lib [file rootname $lib]_min.lib
+    set args [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    read_liberty {*}$args $lib
+    if {[file exists $min_lib]} { read_liberty {*}$args -min $min_lib }
+}
+
 if {[llength $corners] == 1} {
     foreach vt $place_vts {
         foreach lib [corner_libs $vt $corners] { read_liberty $lib }
     }
-    foreach macro $macro_masters { read_liberty [macro_lib $macro] }
+    foreach macro $macro_masters { read_macro_liberty $macro }
 } else {
     define_corners {*}$corners
     foreach corner $corners {
         foreach vt $place_vts {
             foreach lib [corner_libs $vt $corner] { read_liberty -corner $corner $lib }
         }
-        foreach macro $macro_masters { read_liberty -corner $corner [macro_lib $macro] }
+        foreach macro $macro_masters { read_macro_liberty $macro $corner }
     }
 }
 

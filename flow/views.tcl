@@ -26,6 +26,9 @@ foreach line [split [read $input] \n] {
         incr dropped
         continue
     }
+    # Port delays from the clock edge alone, as the check derates below are measured against them.
+    # A reference register's clock latency would take the derates as well.
+    regsub -all {\[at_mean_arrival (\S+)\]} $line {[list -clock \1]} line
     puts $output $line
 }
 close $input
@@ -94,6 +97,8 @@ foreach bterm [$block getBTerms] {
 
 read_constraints $sdc
 read_spef $out/final.spef
+# The clocks are propagated here, as at_mean_arrival did in the SDC.
+set_propagated_clock [all_clocks]
 
 # LIBERTY
 write_timing_model -library_name ${level}_$view -cell_name $level $views/${level}_$view.lib
@@ -136,3 +141,149 @@ set file [open $views/${level}_$view.latency w]
 puts $file [format "%s core_clk insertion delay %.1f ps, mean of the registers' arrivals" \
     $view [mean_clock_arrival core_clk]]
 close $file
+
+# CHECK DERATES
+# write_timing_model sets the SDC's derates aside, and a parent derates the model's delay arcs but
+# not its setup and hold arcs. Each check table takes what the derates cost its input: the worst
+# slack without them less the worst slack with them, for each data edge and clock edge. A path
+# group for each input and data edge gives every input's worst paths in one search.
+set input_names {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    dict set input_names $name 1
+    foreach data {rise fall} { group_path -name "$name $data" -${data}_from $port }
+}
+
+# {{input data_edge clock clock_edge min|max} slack_ps}
+proc input_slacks {} {
+    set slacks {}
+    foreach end [find_timing_paths -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
+        set start [[$end path] start_path]
+        set name [get_full_name [$start pin]]
+        set edge [$end target_clk_edge]
+        if {![dict exists $::input_names $name] || $edge eq "NULL"} continue
+        set key [list $name [expr {[$start edge] eq "^" ? "rise" : "fall"}] [get_name [$edge clock]] \
+            [$edge transition] [$end min_max]]
+        dict set slacks $key [expr {[$end slack] * 1e12}]
+    }
+    return $slacks
+}
+
+set derated [input_slacks]
+unset_timing_derate
+set underated [input_slacks]
+
+# EARLY ARCS
+# write_timing_model gives each output one clock-to-output arc, from its latest path, which a
+# parent takes for hold as well. A second library, for a parent to read with read_liberty -min,
+# holds the same arcs moved to the earliest arrival, measured without the derates as the late one.
+sta::worst_slack_cmd max
+set arrivals {}
+foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
+    foreach data {rise fall} {
+        foreach side {min max} {
+            set paths [$vertex path_iterator $data $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock edge]} continue
+                set key [list $name $data $clock $edge $side]
+                set time [expr {[$path arrival] * 1e12}]
+                if {![dict exists $arrivals $key] || $time == [tcl::mathfunc::$side $time [dict get $arrivals $key]]} {
+                    dict set arrivals $key $time
+                }
+            }
+            $paths finish
+        }
+    }
+}
+
+# Clock port to clock
+set port_clocks {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { dict set port_clocks [get_full_name $source] [get_name $clock] }
+}
+
+proc moved_values {line shift} {
+    if {![regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head values tail]} { fail "unparsed values line '$line'" }
+    return "$head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail"
+}
+
+# Each timing group is read whole, and written to both libraries.
+set file $views/${level}_$view.lib
+set channel [open $file]
+set lines [split [read $channel] \n]
+close $channel
+set late {}
+set early {}
+set group {}
+set depth 0
+set corrections {}
+set shifts {}
+set missing {}
+foreach line $lines {
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    if {!$depth && ![regexp {^\s*timing\(\)\s*\{} $line]} {
+        lappend late $line
+        lappend early [regsub {^library \((\S+)\)} $line {library (\1_min)}]
+        continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth} continue
+    set clock ""
+    if {[regexp {related_pin : "([^"]+)"} [join $group] -> related] && [dict exists $port_clocks $related]} {
+        set clock [dict get $port_clocks $related]
+    }
+    regexp {timing_type : (\w+);} [join $group] -> type
+    if {$type eq "combinational"} {
+        fail "$pin has an input-to-output arc, which the early library would keep late"
+    }
+    set table ""
+    foreach line $group {
+        regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table
+        if {[regexp {^\s*values\(} $line]} {
+            if {[regexp {^(setup|hold)_(rising|falling)$} $type -> check edge]} {
+                set key [list $pin [lindex [split $table _] 0] $clock [expr {$edge eq "rising" ? "^" : "v"}] \
+                    [expr {$check eq "setup" ? "max" : "min"}]]
+                if {[dict exists $derated $key] && [dict exists $underated $key]} {
+                    set shift [expr {[dict get $underated $key] - [dict get $derated $key]}]
+                    set line [moved_values $line $shift]
+                    lappend corrections $shift
+                } else {
+                    lappend missing [join $key]
+                }
+                lappend late $line
+                lappend early $line
+                continue
+            }
+            if {[regexp {^(rising|falling)_edge$} $type -> edge] && [regexp {^cell_(rise|fall)$} $table -> data]} {
+                lappend late $line
+                set key [list $pin $data $clock [expr {$edge eq "rising" ? "^" : "v"}]]
+                if {![dict exists $arrivals [list {*}$key min]] || ![dict exists $arrivals [list {*}$key max]]} {
+                    fail "no arrival at $pin from $clock"
+                }
+                set shift [expr {[dict get $arrivals [list {*}$key min]] - [dict get $arrivals [list {*}$key max]]}]
+                lappend early [moved_values $line $shift]
+                lappend shifts $shift
+                continue
+            }
+        }
+        lappend late $line
+        lappend early $line
+    }
+    set group {}
+}
+foreach {name text} [list $file $late $views/${level}_${view}_min.lib $early] {
+    set channel [open $name w]
+    puts -nonewline $channel [join $text \n]
+    close $channel
+}
+puts [format "check derates: %d tables moved by %.1f to %.1f ps" \
+    [llength $corrections] [tcl::mathfunc::min {*}$corrections] [tcl::mathfunc::max {*}$corrections]]
+if {[llength $missing]} {
+    puts "check derates: [llength $missing] tables without a path from their input, first [lrange $missing 0 3]"
+}
+puts [format "early arcs: %d tables, %.1f to %.1f ps before the late ones" \
+    [llength $shifts] [expr {-[tcl::mathfunc::max {*}$shifts]}] [expr {-[tcl::mathfunc::min {*}$shifts]}]]

@@ -66,7 +66,13 @@ proc read_corners {level} {
             }
         }
         set ::corner $corner
-        foreach macro $::macro_masters { read_liberty -corner $corner [macro_lib $macro] }
+        foreach macro $::macro_masters {
+            set lib [macro_lib $macro]
+            read_liberty -corner $corner $lib
+            # The partition's early clock-to-output arcs, where its views have them
+            set min_lib [file rootname $lib]_min.lib
+            if {[file exists $min_lib]} { read_liberty -corner $corner -min $min_lib }
+        }
     }
     unset ::corner
 }

@@ -7,7 +7,9 @@ ABSTRACT_SOURCE ?= $(firstword $(wildcard build/rob_vault/9_cts.odb) build/rob_v
 ABSTRACT_DIR = build/tanager_rob/abstract
 VAULT_VIEWS ?= $(if $(wildcard $(ROUTED_VIEWS)/rob_vault.lef),$(ROUTED_VIEWS),$(ABSTRACT_DIR))
 ABSTRACT_SCRIPT = flow/kit.tcl flow/rob_vault/settings.tcl flow/tanager_rob/abstract.tcl
-VAULT_FILES = $(VAULT_VIEWS)/rob_vault.lef $(foreach corner,SS TT FF,$(VAULT_VIEWS)/rob_vault_$(corner).lib)
+# The routed views add an early library a corner (flow/views.tcl, EARLY ARCS), which the abstract has not.
+VAULT_FILES = $(VAULT_VIEWS)/rob_vault.lef $(foreach corner,SS TT FF,$(VAULT_VIEWS)/rob_vault_$(corner).lib \
+	$(if $(filter $(ROUTED_VIEWS),$(VAULT_VIEWS)),$(VAULT_VIEWS)/rob_vault_$(corner)_min.lib))
 export ABSTRACT_SOURCE VAULT_VIEWS
 
 # A stage of the top that reads partition databases ($2) as they stand. They are hashed with the

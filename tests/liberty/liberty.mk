@@ -21,9 +21,10 @@ LIBERTY_TOLERANCE ?= 10
 liberty_flat = FLAT_TOP_NETLIST=$(LIBERTY_TOP_NETLIST) FLAT_VAULT_NETLIST=$(LIBERTY_VAULT_NETLIST) \
 	FLAT_TOP_SPEF=$(LIBERTY_TOP_SPEF) FLAT_VAULT_SPEF=$(LIBERTY_VAULT_SPEF) FLAT_SDC=$(LIBERTY_SDC) FLAT_CLOCK_TREE=1
 
-# Runs the model session of corner $1 on the Liberty $2 into folder $3.
+# Runs the model session of corner $1 on the late Liberty $2 and the early one beside it, named
+# _min, into folder $3.
 define liberty_model
-	LIBERTY_CORNER=$1 LIBERTY_OUT=$3 LIBERTY_MODEL=$2 LIBERTY_WRAPPER=$(LIBERTY_OUT)/wrapper.v \
+	LIBERTY_CORNER=$1 LIBERTY_OUT=$3 LIBERTY_MODEL=$2 LIBERTY_MODEL_MIN=$(basename $2)_min.lib LIBERTY_WRAPPER=$(LIBERTY_OUT)/wrapper.v \
 	LIBERTY_REFERENCES=$3/references.txt LIBERTY_SDC=$(LIBERTY_SDC) \
 	$(STA) tests/liberty/model_ports.tcl > $3/model.log 2>&1 || { rm -f $3/model_ports.txt; tail -20 $3/model.log; exit 1; }
 	@! grep '^FAIL' $3/model.log || { rm -f $3/model_ports.txt; exit 1; }
@@ -51,7 +52,7 @@ $(LIBERTY_OUT)/%/model_ports.txt: $(LIBERTY_OUT)/%/flat_ports.txt $(LIBERTY_OUT)
 liberty-compare: $(foreach corner,$(LIBERTY_CORNERS),$(LIBERTY_OUT)/$(corner)/model_ports.txt)
 	@python3 tests/liberty/compare.py compare --out $(LIBERTY_OUT) --tolerance $(LIBERTY_TOLERANCE) $(LIBERTY_CORNERS)
 
-# A copy of the SS Liberty with the tag outputs' clock-to-output arcs 50 ps late, against the same
+# A copy of the SS Liberty, late and early, with the tag outputs' clock-to-output arcs 50 ps late, against the same
 # flat session. The check must fail, with those ports, and only those, moved by about 50 ps.
 LIBERTY_BAD = $(LIBERTY_OUT)/broken
 LIBERTY_SHIFTED = tag[0-9]_(valid|id\[[0-9]+\])
@@ -60,6 +61,8 @@ liberty-compare-broken: $(LIBERTY_OUT)/SS/model_ports.txt
 	@rm -rf $(LIBERTY_BAD) && mkdir -p $(LIBERTY_BAD)/good/SS $(LIBERTY_BAD)/shifted/SS
 	python3 tests/liberty/compare.py shift --liberty $(LIBERTY_VIEWS)/tanager_rob_SS.lib --ports '$(LIBERTY_SHIFTED)' \
 		--by 50 --out $(LIBERTY_BAD)/tanager_rob_SS.lib
+	python3 tests/liberty/compare.py shift --liberty $(LIBERTY_VIEWS)/tanager_rob_SS_min.lib --ports '$(LIBERTY_SHIFTED)' \
+		--by 50 --out $(LIBERTY_BAD)/tanager_rob_SS_min.lib
 	@cp $(LIBERTY_OUT)/SS/flat_ports.txt $(LIBERTY_OUT)/SS/references.txt $(LIBERTY_BAD)/shifted/SS/
 	@cp $(LIBERTY_OUT)/SS/flat_ports.txt $(LIBERTY_OUT)/SS/model_ports.txt $(LIBERTY_BAD)/good/SS/
 	$(call liberty_model,SS,$(LIBERTY_BAD)/tanager_rob_SS.lib,$(LIBERTY_BAD)/shifted/SS)

@@ -10,7 +10,7 @@ proc fail {message} {
 
 # INPUTS
 set inputs {}
-foreach name {LIBERTY_MODEL LIBERTY_WRAPPER LIBERTY_REFERENCES LIBERTY_SDC} {
+foreach name {LIBERTY_MODEL LIBERTY_MODEL_MIN LIBERTY_WRAPPER LIBERTY_REFERENCES LIBERTY_SDC} {
     set file [expr {[info exists ::env($name)] ? $::env($name) : ""}]
     if {$file eq "" || ![file exists $file]} { fail "$name '$file' does not exist" }
     dict set inputs $name $file
@@ -38,8 +38,11 @@ foreach vt {R L SL} {
 foreach macro {fakeregfile_128x64 fakeregfile_64x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
+# The view's late library, and its early one for the hold analysis.
 set model [dict get $inputs LIBERTY_MODEL]
-quiet [list read_liberty $model] $model
+set model_min [dict get $inputs LIBERTY_MODEL_MIN]
+quiet [list read_liberty -max $model] $model
+quiet [list read_liberty -min $model_min] $model_min
 
 # NETLIST
 quiet [list read_verilog [dict get $inputs LIBERTY_WRAPPER]] "the wrapper"
