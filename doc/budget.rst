@@ -432,3 +432,91 @@ TNS is 0 in every row. The worst setup path is no longer at a partition: it runs
 into response_merge's header read pointer (+0.1 ps), and from tag2_ready into the tag return
 credits (+0.2 ps). The worst hold, +1.8 ps at FF, runs from one of response_merge's beat registers
 to the scan input of the next. Both are the top's own paths, which its sign-off judges.
+
+Flat timing of the release build
+--------------------------------
+
+The release build at commit 560aa19 (rob_vault-final-4 and tanager_rob-final-6, the run record
+clean builds) ran flat timing in its ``make signoff`` (534 s on 8 threads). The partition's
+budgets are those above. The top was built on partition views whose check arcs carry the
+derates and whose early library carries the early outputs (the integration notes, Timing views).
+
+.. list-table:: Worst flat slack through each partition port group in the release build, over the four copies (ps)
+   :header-rows: 1
+
+   * - Group
+     - func setup SS
+     - func hold FF
+     - func hold SS
+     - scan_shift setup SS
+     - scan_shift hold FF
+   * - vault_inputs
+     - 54.8 (u_vault0)
+     - 25.2 (u_vault1)
+     - 102.9
+     - 5,340.3
+     - 40.7
+   * - vault_outputs
+     - 376.8 (u_vault0)
+     - 89.6 (u_vault3)
+     - 179.4
+     - 5,679.3
+     - 74.0
+   * - out_bus
+     - 79.3 (u_vault0)
+     - 29.1 (u_vault2)
+     - 34.9
+     - 8,903.3
+     - 60.7
+   * - tag_credit
+     - 631.9 (u_vault1)
+     - 31.6 (u_vault2)
+     - 123.9
+     - 9,455.9
+     - 31.6
+   * - config
+     - 471.7 (u_vault0)
+     - 48.3 (u_vault1)
+     - 104.6
+     - 9,295.7
+     - 48.3
+   * - reset
+     - 261.1 (u_vault3)
+     - 107.5 (u_vault1)
+     - 230.4
+     - 9,085.1
+     - 107.5
+   * - scan
+     - 140.3 (u_vault0)
+     - 36.8 (u_vault3)
+     - 94.1
+     - 5,543.8
+     - 53.8
+
+Every group is positive in setup and hold at SS and FF, in both modes, at all four copies. The
+vault inputs keep +54.8 ps of flat setup, and the smallest hold is theirs, +25.2 ps at FF
+(u_vault1).
+
+.. list-table:: Flat timing of the whole quadrant in the release build (ps; TNS is 0 in every row)
+   :header-rows: 1
+
+   * - Corner and mode
+     - Setup WNS
+     - Hold WNS
+   * - SS func
+     - +5.2
+     - +11.6
+   * - SS scan_shift
+     - +799.7
+     - +46.9
+   * - FF func
+     - +264.7
+     - +7.1
+   * - FF scan_shift
+     - +982.6
+     - +9.1
+
+The worst setup path of the quadrant is the top's own, from rsp_ready into response_merge's
+header read pointer (+5.2 ps, +12.8 ps in the top's sign-off), and the worst hold at FF runs from
+a tag_return register to a header entry's scan input in response_merge (+7.1 ps, as in the top's
+sign-off).

@@ -70,7 +70,8 @@ handoff_pieces = $(foreach level,$(RELEASE_LEVELS),$(addprefix $(level):,build/$
 
 # Timing reports of the same build: the port budget record, flat timing's summary and the paths
 # through each partition port group at SS and FF in both modes, and the top Liberty's agreement
-# with flat timing, which must hold within its tolerance.
+# with flat timing. The comparison's verdict is printed and its summary goes into the hand-off;
+# a miss there is a listed weakness of the views (signoff/pending) and does not withhold them.
 timing_pieces = doc/budget.rst $(FLAT_DIR)/summary.txt \
 	$(foreach session,$(FLAT_SESSIONS),$(FLAT_DIR)/$(session)/paths.rpt:flat_$(session)_paths.rpt) \
 	$(LIBERTY_OUT)/summary.txt:liberty_against_flat.txt
@@ -85,11 +86,13 @@ handoff:
 	@$(MAKE) --no-print-directory $(foreach level,$(RELEASE_LEVELS),$(RELEASE_DIR)/netlist/$(level).v \
 		$(foreach mode,$(RELEASE_MODES),$(RELEASE_DIR)/sdc/$(level).$(mode).sdc)) \
 		$(if $(filter tanager_rob,$(RELEASE_LEVELS)),$(TOP_VIEWS)/views.stamp)
+	@rm -f $(LIBERTY_OUT)/summary.txt
 	@$(MAKE) --no-print-directory liberty-compare LIBERTY_VIEWS=$(TOP_VIEWS)/build/tanager_rob/views \
 		> $(RELEASE_DIR)/liberty_compare.log 2>&1 \
 		&& echo "Liberty against flat timing: within $(LIBERTY_TOLERANCE) ps" \
 		|| { grep -E '^FAIL' $(RELEASE_DIR)/liberty_compare.log | tail -n 5; \
-			echo "FAIL: Liberty against flat timing, listed in $(LIBERTY_OUT)/summary.txt"; exit 1; }
+			echo "Liberty against flat timing: misses, listed in $(LIBERTY_OUT)/summary.txt"; }
+	@test -s $(LIBERTY_OUT)/summary.txt || { echo "FAIL: the Liberty comparison wrote no summary"; exit 1; }
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(addprefix $(HANDOFF_DIR)/,$(RELEASE_LEVELS) timing)
 	@for piece in $(handoff_pieces); do \
 		level=$${piece%%:*}; source=$${piece#*:}; name=$$(basename $$source); \

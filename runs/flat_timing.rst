@@ -224,6 +224,24 @@ from rsp_ready into response_merge's header read pointer (+0.1 ps, +7.2 ps in th
 sign-off), and hold from one beat register to the next one's scan input (+1.8 ps, the same in
 the top's sign-off).
 
+Release build
+-------------
+
+The release build at commit 560aa19 (rob_vault-final-4 and tanager_rob-final-6) ran flat timing as
+a step of its ``make signoff``, in 534 s on 8 threads, with its refusal passing after it::
+
+    corner mode       setup_wns  setup_tns  hold_wns   hold_tns  verdict  parasitics
+    SS  func             5.2        0.0      11.6        0.0  PASS  extracted (one SPEF a level for both corners)
+    SS  scan_shift     799.7        0.0      46.9        0.0  PASS  extracted (one SPEF a level for both corners)
+    FF  func           264.7        0.0       7.1        0.0  PASS  extracted (one SPEF a level for both corners)
+    FF  scan_shift     982.6        0.0       9.1        0.0  PASS  extracted (one SPEF a level for both corners)
+
+Every partition port group is positive at both corners in both modes (the port budget record,
+Flat timing of the release build, has the table). The worst setup path is again rsp_ready into
+response_merge's header read pointer (+5.2 ps, +12.8 ps in the top's sign-off), and the worst
+hold at FF runs from a tag_return register to a header entry's scan input (+7.1 ps, the same in
+the top's sign-off).
+
 Not checked
 -----------
 

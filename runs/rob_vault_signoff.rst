@@ -157,3 +157,57 @@ Sign-off at commit 9b057e2, with the figures recorded, took 15 minutes on four t
 
 The clean build of both levels from a clone at commit 9b057e2 made the same partition: its
 Liberty views are byte for byte those of the working build.
+
+rob_vault-final-4, the release build
+------------------------------------
+
+The release build at commit 560aa19 rebuilt the partition from a clean clone (the run record
+clean builds). Its flow is that of final-3; the commit changed the views, which now carry the
+derates in their check arcs and an early library a corner, and the way the Liberty is read.
+The partition's databases equal final-3's up to detailed placement and differ slightly from the
+clock tree stage on. Its ECO added 33 hold buffers and 1 slew buffer (32 and 1 in final-3).
+
+Sign-off in the build's ``make signoff`` (451 s on 8 threads, figures recorded), and the release
+run of its own on the same build folder::
+
+    signoff run signoff/rob_vault.toml -j 8 --record --out build/signoff/rob_vault_full
+    SIGNOFF PASS rob_vault: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    signoff run signoff/rob_vault.toml -j 6 --release --out build/signoff/rob_vault_release
+    SIGNOFF PASS rob_vault: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The lock check was not applicable in the first run because the clone had no lock folder beside
+it; it passed in the release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - rob_vault-final-3
+     - rob_vault-final-4
+   * - Setup, func, SS
+     - +27.0 ps
+     - +29.0 ps
+   * - Hold, func and scan_shift, FF
+     - +8.0 ps
+     - +7.9 ps
+   * - Setup, scan_shift, SS
+     - +2.71 ns
+     - +2.71 ns
+   * - Port skew, core_clk, worst corner
+     - 21.0 ps
+     - 20.4 ps at FF (limit 58.8)
+   * - Clock slew at registers, TT
+     -
+     - 42.6 ps (limit 60)
+   * - Static IR drop, VDD / VSS
+     - 0.76% / 0.67%
+     - 0.76% / 0.67% (limit 1.0%)
+   * - Power, workload run at TT
+     - 62.2 mW
+     - 62.2 mW
+   * - Cells placed
+     - 26,127
+     - 26,128
+   * - DRC, LVS
+     - clean
+     - clean (the deck on 36 of 120 windows)

@@ -77,3 +77,8 @@ tanager_rob-grt-5,9b057e2,tanager_rob,10_grt,2.0,0.0,14.9,0,,83316.9,10565.3,"on
 tanager_rob-route-5,9b057e2,tanager_rob,11_route,-2.1,-2.1,1.8,,0,83316.9,,"the clean build's detailed route of grt-5 in 69 minutes with extraction on 8 threads, clean; own extraction: setup -2.1 ps at SS (rsp_ready through two hold buffers into response_merge's header read pointer), hold +1.8 ps at FF; port skew 21.4 ps at SS; clock slew 50.0 ps at TT; no scan input among the hold paths under 5 ps; hold is the FF figure"
 tanager_rob-eco-5,40960b4,tanager_rob,13_eco,7.2,0.0,1.8,,,83316.9,,"ECO by query on route-5 with the setup pass and the data-path fix, 5 minutes on 8 threads: 5 slew, 1 hold and 2 setup swaps, no new cell; left 4 test-enable pins at 306 to 309 ps and 10 hold endpoints at +1.8 to +4.9 ps with no cell to slow; the clean build's ECO at 9b057e2 had made the 5 slew swaps alone and left setup at -2.1 ps; setup and hold are sign-off's"
 tanager_rob-final-5,40960b4,tanager_rob,12_final,7.2,0.0,1.8,0,0,83316.9,10448.1,"sign-off of every check in 48 minutes on 8 threads: SIGNOFF PASS, 29 passed; setup +7.2 ps at SS, hold +1.8 ps at FF in both modes; scan_shift setup +794.3 ps; port skew 21.4 ps at SS; clock slew 50.0 ps at TT; IR 1.90% VDD, 1.90% VSS; power 290.7 mW; DRC 0 on 177 of 885 windows; 60,977 cells; flat timing +0.1 ps setup at SS and +1.8 ps hold at FF; hold is the worst of both modes at FF"
+rob_vault-final-4,560aa19,rob_vault,12_final,29.0,0.0,7.9,0,0,9993.0,3651.4,"the release build's partition (make signoff from a clean clone at 560aa19, 8 threads): identical to final-3 up to detailed placement, not byte for byte after; ECO 33 hold buffers and 1 slew buffer; sign-off of every check in 451 s: SIGNOFF PASS, 27 passed with the lock check not applicable in the clone; --release run: SIGNOFF PASS, 29 passed; setup +29.0 ps at SS, hold +7.9 ps at FF in both modes; port skew 20.4 ps (FF); clock slew 42.6 ps at TT; IR 0.76% VDD, 0.67% VSS; power 62.2 mW; DRC 0 on 36 of 120 windows; views with derate-corrected check arcs and an early library"
+tanager_rob-grt-6,560aa19,tanager_rob,10_grt,2.5,0.0,14.7,0,,83316.9,10561.4,"on rob_vault-final-4's views with their early library: 60,895 cells; 157 and 720 hold buffers in two rounds to 15 ps; worst setup u_vault0 out_valid to response_merge last_grant; 3,183 s on 8 threads"
+tanager_rob-route-6,560aa19,tanager_rob,11_route,13.2,0.0,7.1,,0,83316.9,10561.4,"detailed route of grt-6 in 5,290 s on 8 threads, 0 violations; own extraction: setup +13.2 ps at SS, hold +7.1 ps at FF"
+tanager_rob-eco-6,560aa19,tanager_rob,13_eco,13.2,0.0,7.1,,,83316.9,,"ECO by query on route-6, 294 s: 6 slew swaps, no hold or setup miss to mend; left 8 pins at 305 to 308 ps behind one SLVT BUFx5"
+tanager_rob-final-6,560aa19,tanager_rob,12_final,12.8,0.0,7.1,0,0,83316.9,10444.1,"the release build's top: sign-off of every check in 2,658 s on 8 threads: SIGNOFF PASS, 29 passed; --release run: @TREL@; setup +12.8 ps at SS (rsp_ready to response_merge's header read pointer), hold +7.1 ps at FF in both modes (a tag_return register to a header entry's scan input); scan_shift setup +799.7 ps; port skew 26.2 ps at SS; clock slew 44.9 ps at TT; IR 1.8999% VDD, 1.8963% VSS; power 291.1 mW; DRC 0 on 177 of 885 windows; 60,897 cells; flat timing +5.2 ps setup at SS and +7.1 ps hold at FF"

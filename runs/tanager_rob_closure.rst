@@ -258,3 +258,97 @@ recorded, took 48 minutes on 8 threads::
 Setup at SS is 43 ps lower than on the 16-header layout, and flat timing reads it as +0.1 ps on
 the same path. Hold at FF is under the 5 ps that the ECO aims for at ten endpoints, all paths
 from a register's output to the next register's scan input with no cell between them.
+
+Release build: tanager_rob-final-6
+----------------------------------
+
+The release build at commit 560aa19 (the run record clean builds) rebuilt the top from synthesis
+on rob_vault-final-4's views, whose check arcs now carry the derates that the model writer had
+set aside and whose early library gives the partitions' earliest outputs to the hold analysis
+(the integration notes, Timing views). Every stage of it came from ``make signoff`` in the clone.
+
+The global route stage repaired hold to 15 ps with 157 and 720 buffers in its two rounds, against
+7,162 and 709 in grt-5, and left setup at +2.5 ps at SS on a path from a partition's out_valid
+into response_merge's arbitration. The detailed route then gave +13.2 ps of setup and +7.1 ps of
+hold at FF in the flow's own extraction. The ECO found no hold or setup miss under its 5 ps
+target and made 6 slew swaps, leaving 8 pins at 305 to 308 ps behind one SLVT BUFx5.
+
+.. list-table:: ECO edits
+   :header-rows: 1
+
+   * - Run
+     - Slew
+     - Hold
+     - Setup
+     - Left
+   * - tanager_rob-final-4, the old plan
+     - 414 edits in two rounds
+     -
+     -
+     -
+   * - tanager_rob-final-5
+     - 5 swaps
+     - 1 swap
+     - 2 swaps
+     - 10 hold endpoints at +1.8 to +4.9 ps at FF with no cell to slow
+   * - tanager_rob-final-6 (release build)
+     - 6 swaps
+     - none needed
+     - none needed
+     - 8 pins at 305 to 308 ps (limit 320)
+
+Sign-off of every check, with the figures recorded, in the release build's ``make signoff``
+(2,658 s on 8 threads)::
+
+    signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --record \
+        --out build/signoff/tanager_rob_full
+    SIGNOFF PASS tanager_rob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - tanager_rob-final-5
+     - tanager_rob-final-6 (release build)
+   * - Setup, func, SS
+     - +7.2 ps
+     - +12.8 ps, rsp_ready to response_merge's header read pointer
+   * - Hold, func and scan_shift, FF
+     - +1.8 ps
+     - +7.1 ps, a tag_return register to a header entry's scan input
+   * - Hold, func, SS
+     - +29.4 ps
+     - +7.2 ps
+   * - Setup, scan_shift, SS
+     - +794.3 ps
+     - +799.7 ps
+   * - Port skew, core_clk, SS
+     - 21.4 ps
+     - 26.2 ps (limit 58.8)
+   * - Clock slew at registers, TT
+     - 50.0 ps
+     - 44.9 ps (limit 60)
+   * - Worst slew
+     - 309 ps
+     - 308.3 ps at FF, a response_merge gate behind the BUFx5 (limit 320)
+   * - Static IR drop, VDD / VSS
+     - 1.90% / 1.90%
+     - 1.8999% / 1.8963% (limit 2.0%)
+   * - Power, workload run at TT
+     - 290.7 mW
+     - 291.1 mW
+   * - Cells
+     - 60,977
+     - 60,897
+   * - DRC, LVS
+     - clean
+     - clean (the deck on 177 of 885 windows)
+
+Hold at FF now keeps the 5 ps margin that routes of one global route have moved it by, at both
+levels (rob_vault-final-4 +7.9 ps). This build's route left no endpoint under the ECO's 5 ps
+target; the stages that make hold did not change between final-5 and final-6, so the margin
+comes from this route, not from a change that holds it for any route. The hold buffers of the
+ten endpoints that final-5 left under 5 ps were all RVT BUFx2, which no flavour swap slows.
+HB2xp67, the kit's hold buffer of BUFx2's outline and nearly its pins, is about 5 ps slower at FF
+and could take that place in the ECO where its pin shapes cover the routed access; it was not
+tried.
