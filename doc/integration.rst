@@ -717,9 +717,11 @@ partition's views the same way, so that its hold repair sees the partitions' ear
 port delay moved by its reference register's early or late latency, and compares each port's
 worst setup and hold slack with flat timing of the same build. Its tolerance is 10 ps, the
 difference that remained at output setup on the layouts before the release build, where the late
-arcs carry no derate. Its summary goes into the hand-off, and a miss does not withhold the views. ``make liberty-compare-broken`` moves the tag outputs' arcs 50 ps late in both
-libraries and must see the check fail on those ports alone; it did, by 52.5 ps in setup and
-47.5 ps in hold, with the other 1,273 checks unchanged.
+arcs carry no derate. Its summary goes into the hand-off, and a miss does not withhold the views.
+``make liberty-compare-broken`` moves the tag outputs' arcs 50 ps late in both libraries and must
+see the check fail on those ports alone; at commit 560aa19 on rob_vault-final-3 and
+tanager_rob-final-5 it did, by 52.5 ps in setup and 47.5 ps in hold, with the other 1,273 checks
+unchanged. It was not run on the release build.
 
 .. list-table:: The top's Liberty against flat timing, ``make liberty-compare`` in the release build's hand-off (rob_vault-final-4, tanager_rob-final-6); largest difference at one port, model less flat (ps)
    :header-rows: 1
@@ -813,7 +815,7 @@ is built. The partition's func copy gave the same worst setup and hold slack as 
 Hand-off files
 --------------
 
-.. list-table:: Hand-off files, ``make handoff`` at commit ee70357 on rob_vault-final-3 and tanager_rob-final-5
+.. list-table:: Hand-off files, ``make handoff`` at commit 8a27542 in the release build's clone, on rob_vault-final-4 and tanager_rob-final-6 (32 files, 20 min 18 s on 8 threads)
    :header-rows: 1
 
    * - Folder
@@ -821,58 +823,64 @@ Hand-off files
      - Bytes
    * - rob_vault
      - rob_vault.gds
-     - 46,108,596
+     - 46,109,796
    * - rob_vault
      - rob_vault.lef
      - 73,274
    * - rob_vault
-     - rob_vault_SS.lib, _TT.lib, _FF.lib
-     - 389,338; 388,981; 388,900
+     - rob_vault_SS.lib, _TT.lib, _FF.lib (late)
+     - 389,509; 388,948; 388,527
+   * - rob_vault
+     - rob_vault_SS_min.lib, _TT_min.lib, _FF_min.lib (early)
+     - 389,513; 388,952; 388,531
    * - rob_vault
      - rob_vault.v
-     - 4,770,877
+     - 4,770,952
    * - rob_vault
      - rob_vault.spef
-     - 47,145,402
+     - 47,176,058
    * - rob_vault
      - rob_vault.func.sdc, .scan_shift.sdc
-     - 2,460; 2,469
+     - 2,451; 2,468
    * - tanager_rob
      - tanager_rob.gds
-     - 209,881,936
+     - 210,526,856
    * - tanager_rob
      - tanager_rob.lef
      - 255,902
    * - tanager_rob
-     - tanager_rob_SS.lib, _TT.lib, _FF.lib
-     - 1,185,429; 1,184,958; 1,183,799
+     - tanager_rob_SS.lib, _TT.lib, _FF.lib (late)
+     - 1,185,066; 1,184,552; 1,183,445
+   * - tanager_rob
+     - tanager_rob_SS_min.lib, _TT_min.lib, _FF_min.lib (early)
+     - 1,185,061; 1,184,556; 1,183,449
    * - tanager_rob
      - tanager_rob.v
-     - 11,853,853
+     - 11,874,904
    * - tanager_rob
      - tanager_rob.spef
-     - 133,460,696
+     - 134,397,832
    * - tanager_rob
      - tanager_rob.func.sdc, .scan_shift.sdc
-     - 5,619; 4,923
+     - 5,612; 4,897
    * - timing
      - budget.rst (the port budget record)
-     - 10,605
+     - 12,878
    * - timing
      - summary.txt (flat timing)
      - 2,555
    * - timing
      - flat_SS_func_paths.rpt, flat_SS_scan_shift_paths.rpt
-     - 59,190; 59,885
+     - 56,994; 56,590
    * - timing
      - flat_FF_func_paths.rpt, flat_FF_scan_shift_paths.rpt
-     - 57,211; 58,054
+     - 56,378; 56,304
    * - timing
      - liberty_against_flat.txt
-     - 6,271
+     - 3,042
    * - top
      - commit.txt, manifest.sha256
-     - 41; 2,444
+     - 41; 3,038
 
 The netlists are written without taps, fill and decap, as the checks read them. The top's GDS
 holds the partitions' layout, the SPEF of each level holds its own nets, and the top's netlist

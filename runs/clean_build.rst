@@ -67,18 +67,29 @@ because a release run compares its figures with the record that ``--record`` has
    :header-rows: 1
 
    * - Run
+     - Commit and pending list
      - Time
      - Verdict
    * - ``signoff run signoff/rob_vault.toml -j 6 --release``
-     - @VREL_TIME@
+     - 560aa19, empty
+     - 9 min 40 s
      - SIGNOFF PASS rob_vault: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    * - ``signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --release``
-     - @TREL_TIME@
-     - @TREL_VERDICT@
+     - 560aa19, empty
+     - 48 min 19 s
+     - SIGNOFF PASS tanager_rob: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   * - ``signoff run signoff/rob_vault.toml -j 6 --release``
+     - 8a27542, with the own Liberty comparison row
+     - 13 min 31 s
+     - SIGNOFF PASS rob_vault: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run was not repeated at 8a27542; its configuration and build are the same as
+at 560aa19, and only the pending list differs, which the partition's second run shows sign-off
+reading past.
 
 The clone has no lock folder beside it, so the partition's sign-off step in ``make signoff`` found
 nothing to compare its locked limits with and gave the lock check as not applicable. The lock
-folder was linked beside the clone before the top's step and both release runs, where the lock
+folder was linked beside the clone before the top's step and the release runs, where the lock
 check passed. A first release run of the partition before the link gave the same verdict with
 the lock check not applicable.
 

@@ -81,4 +81,4 @@ rob_vault-final-4,560aa19,rob_vault,12_final,29.0,0.0,7.9,0,0,9993.0,3651.4,"the
 tanager_rob-grt-6,560aa19,tanager_rob,10_grt,2.5,0.0,14.7,0,,83316.9,10561.4,"on rob_vault-final-4's views with their early library: 60,895 cells; 157 and 720 hold buffers in two rounds to 15 ps; worst setup u_vault0 out_valid to response_merge last_grant; 3,183 s on 8 threads"
 tanager_rob-route-6,560aa19,tanager_rob,11_route,13.2,0.0,7.1,,0,83316.9,10561.4,"detailed route of grt-6 in 5,290 s on 8 threads, 0 violations; own extraction: setup +13.2 ps at SS, hold +7.1 ps at FF"
 tanager_rob-eco-6,560aa19,tanager_rob,13_eco,13.2,0.0,7.1,,,83316.9,,"ECO by query on route-6, 294 s: 6 slew swaps, no hold or setup miss to mend; left 8 pins at 305 to 308 ps behind one SLVT BUFx5"
-tanager_rob-final-6,560aa19,tanager_rob,12_final,12.8,0.0,7.1,0,0,83316.9,10444.1,"the release build's top: sign-off of every check in 2,658 s on 8 threads: SIGNOFF PASS, 29 passed; --release run: @TREL@; setup +12.8 ps at SS (rsp_ready to response_merge's header read pointer), hold +7.1 ps at FF in both modes (a tag_return register to a header entry's scan input); scan_shift setup +799.7 ps; port skew 26.2 ps at SS; clock slew 44.9 ps at TT; IR 1.8999% VDD, 1.8963% VSS; power 291.1 mW; DRC 0 on 177 of 885 windows; 60,897 cells; flat timing +5.2 ps setup at SS and +7.1 ps hold at FF"
+tanager_rob-final-6,560aa19,tanager_rob,12_final,12.8,0.0,7.1,0,0,83316.9,10444.1,"the release build's top: sign-off of every check in 2,658 s on 8 threads: SIGNOFF PASS, 29 passed; --release run (2,899 s): SIGNOFF PASS, 30 passed; setup +12.8 ps at SS (rsp_ready to response_merge's header read pointer), hold +7.1 ps at FF in both modes (a tag_return register to a header entry's scan input); scan_shift setup +799.7 ps; port skew 26.2 ps at SS; clock slew 44.9 ps at TT; IR 1.8999% VDD, 1.8963% VSS; power 291.1 mW; DRC 0 on 177 of 885 windows; 60,897 cells; flat timing +5.2 ps setup at SS and +7.1 ps hold at FF"
