@@ -392,8 +392,8 @@ rate, rsp_ready high) at TT, divided by the 0.70 V of that corner.
      - 12.6
      - tanager_rob-final-6
    * - Four quadrants
-     - 1,165
-     - 1,664
+     - 1,164
+     - 1,663
      - tanager_rob-final-6
 
 The specification allows 3% of static drop per rail and splits it between the levels, 1.0% to
