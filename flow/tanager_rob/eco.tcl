@@ -9,20 +9,35 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The routed stage's extraction is read, because extraction in this session would drop the
-# router's patches. Every edit below keeps its cell's outline and pins, so the SPEF stays valid.
+# router's patches. A flavour swap or a delay cell put in place keeps the routed wires, so the
+# SPEF stays valid for both; the nets of inserted cells are estimated (ROUTED EDITS).
 foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 read_constraints
 foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
 report_corners _start
 
 # The ECO takes the last misses that the routed layout shows, found here by query, and mends them
-# by threshold flavour alone. The flavours of a cell share one layout but for the implant, so
-# no wire moves and no cell is added. An incremental detailed route of this top met a pin
-# without access (DRT-1231) in four runs of five, so nothing here needs one. A miss that no swap
-# mends is reported and left to sign-off.
+# in steps that move ever more of the layout:
+#   1. threshold flavour: the flavours of a cell share one layout but for the implant;
+#   2. delay cells in place: a buffer on a short hold path takes the kit's delay cell of the same
+#      outline, where the routed wires still land on its pins (flow/tanager_rob/in_place.tcl);
+#   3. only where hold endpoints stay under sign-off's own margin: delay cells put in place of
+#      buffers whose wires miss the new pins, then inserted delay cells; the nets of both alone
+#      are routed again.
+# A miss that none mends is reported and left to sign-off.
+#
+# Slew misses get no buffers. repair_design plans them on Steiner estimates, which lack the
+# routed detours that put these pins over the target: on a route with one net over it, with the
+# target's margin it changed nothing, and with 10% it buffered eight nets under the target and
+# left that one as it was.
+#
+# The func SDC serves both modes. Unlike the partition's, the top's scan_shift SDC gives every
+# port the minimum delay that func does (0 ps), and with scan_en free the func timing holds every
+# shift path as well.
 set slew_limit 320.0                    ;# ps, the kit's max_transition
 set slew_target 304.0                   ;# ps, 5% under it for the difference to sign-off's extraction
-set hold_target 5.0                     ;# ps, at every corner
+set hold_target 8.0                     ;# ps, at every corner; see HOLD
+set insert_below 5.0                    ;# ps, sign-off's hold margin; see ROUTED EDITS
 set setup_reserve 40.0                  ;# ps of setup slack that a cell slowed for hold keeps
 set rounds 4
 set faster {R L L SL}
@@ -101,12 +116,14 @@ proc data_pins {path} {
     return $pins
 }
 
-# -slack_max and pin slack properties are in the SDC's unit (ps), a path's slack in seconds.
+# Each path under the target as its endpoint, slack, data pins and startpoint. -slack_max and pin
+# slack properties are in the SDC's unit (ps), a path's slack in seconds.
 proc paths_under {side target} {
     set found {}
     foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 \
             -slack_max $target] {
-        lappend found [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}] [data_pins $path]]
+        lappend found [list [get_full_name [$path pin]] [expr {[$path slack] * 1e12}] [data_pins $path] \
+            [get_full_name [get_property $path startpoint]]]
     }
     return $found
 }
@@ -114,7 +131,15 @@ proc paths_under {side target} {
 # HOLD
 # On each path under the target, the data cells with setup slack to spare go one flavour slower,
 # nearest the endpoint first, one cell a path and round.
-proc hold_paths {} { return [paths_under min $::hold_target] }
+#
+# Sign-off's hold margin is 5 ps. The first two steps mend to 8 ps, since this session times the
+# flow's extraction where sign-off extracts the layout afresh (the difference on one build is in
+# runs/tanager_rob_closure.rst).
+# Paths from scan_en are left alone. The flow frees it, but every mode of sign-off holds it
+# constant, so no hold from it is signed off.
+proc hold_paths {} {
+    return [lmap path [paths_under min $::hold_target] { if {[lindex $path 3] eq "scan_en"} continue; set path }]
+}
 
 for {set round 1} {$round <= $rounds} {incr round} {
     set changed 0
@@ -180,10 +205,256 @@ for {set round 1} {$round <= $rounds} {incr round} {
     if {!$changed} break
 }
 
-# FILL
-# Fillers take the flavour of their neighbours, so they are placed again around the swapped cells.
-if {[llength $edits]} {
+# DELAY CELLS IN PLACE
+# On each hold path under the target, the buffer nearest the endpoint whose routed wires fit the
+# delay cell of its outline takes that cell, one a path and round. It keeps the swap where the
+# cell's output still has the setup target and its loads the slew target; else it is undone.
+source flow/tanager_rob/in_place.tcl
+set twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
+set unfit {}                            ;# buffers whose wires miss their twin's pins, with the reason
+set slow {}                             ;# buffers whose twin breaks setup or slew, with the figures
+
+proc load_slew {pin} {
+    set worst 0.0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# One round: on each hold path under the target, the first buffer from the endpoint that takes
+# its twin. With fit set, only buffers whose wires fit the twin are tried. Returns the count.
+proc twin_round {reason fit} {
+    set changed 0
+    set done {}
+    foreach path [hold_paths] {
+        lassign $path endpoint slack pins
+        foreach pin_name $pins {
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {$name in $done} break
+            if {[dict exists $::slow $name] || ($fit && [dict exists $::unfit $name])} continue
+            set master [get_property $inst ref_name]
+            if {![regexp {^(BUFx[234])_ASAP7_75t_(R|L|SL)$} $master -> stem]} continue
+            set new [dict get $::twins $stem]_ASAP7_75t_R
+            if {$fit && ![fits_in_place [$::block findInst $name] [[ord::get_db] findMaster $new] why]} {
+                dict set ::unfit $name $why
+                continue
+            }
+            swap $inst $new $reason
+            set pin [get_pins $pin_name]
+            set setup [get_property $pin slack_max]
+            set slew [load_slew $pin]
+            if {$setup eq "" || $setup < $::setup_target || $slew > $::slew_target} {
+                replace_cell $inst $master
+                set ::edits [lrange $::edits 0 end-1]
+                dict set ::slow $name [format "setup %s ps, slew %.1f ps" $setup $slew]
+                continue
+            }
+            lset ::edits end [concat [lindex $::edits end] [list $endpoint [format "%.1f ps before" $slack]]]
+            lappend done $name
+            incr changed
+            break
+        }
+    }
+    return $changed
+}
+
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+for {set round 1} {$round <= $rounds} {incr round} {
+    set changed [twin_round delay 1]
+    puts "delay cells in place, round $round: $changed buffers to delay cells"
+    if {!$changed} break
+}
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# ROUTED EDITS
+# Where hold endpoints stay under sign-off's own margin, buffers whose wires missed their twin's
+# pins take it now, and endpoints still under that margin get delay cells in front of their
+# pins. Only the new cells move, and only the nets of changed cells are taken up. An incremental
+# detailed route of this top can stop on a pin without access (DRT-1231), and on one working
+# build's route with 28 inserted cells it left 76 violations, so these edits come last.
+
+# Each cell's master and place, and each net's pins
+proc snapshot {} {
+    set cells {}
+    foreach inst [$::block getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set nets {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
+    }
+    return [list $cells $nets]
+}
+
+proc insert_paths {} {
+    return [lmap path [paths_under min $::insert_below] { if {[lindex $path 3] eq "scan_en"} continue; set path }]
+}
+set routing [expr {[llength [insert_paths]] > 0}]
+set touched {}
+set attempts 0
+if {$routing} {
     remove_fillers
+    lassign [snapshot] cells_before nets_before
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+    global_route -start_incremental
+
+    # The resizer then estimates each net that it changes from the placement, and every other net
+    # keeps the routed stage's SPEF. With no source set it gives a changed net no wire at all.
+    est::set_parasitics_src placement
+
+    # DELAY CELLS ROUTED AGAIN
+    # Buffers whose wires missed their twin's pins now take it as well, and both their nets are
+    # routed again, still one a path and round, to the hold target. No cell moves for them.
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set changed [twin_round "delay, routed" 0]
+        puts "delay cells routed again, round $round: $changed buffers to delay cells"
+        if {!$changed} break
+    }
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+    # HOLD CELLS
+    # Each endpoint under sign-off's margin gets a delay cell in front of its pin, and the cell grows a
+    # size each round while the endpoint is short. A step that takes the endpoint's setup under the
+    # setup target is undone, and the endpoint is left. The platform bars the HB cells (*xp*), so
+    # they are let through for this step only.
+    set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    set hold_rounds 6
+    unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    set delay_cells {}                      ;# name -> index in hold_cells
+    set cell_ends {}                        ;# name -> its endpoint and the slack there before
+    set blocked {}
+    for {set round 1} {$round <= $hold_rounds} {incr round} {
+        set paths [insert_paths]
+        set steps {}
+        foreach path $paths {
+            set endpoint [lindex $path 0]
+            set pin [get_pins -quiet $endpoint]
+            if {$pin eq "" || $endpoint in $blocked} continue
+            set driver [driver_of $pin]
+            set inst [expr {$driver eq "" ? "" : [get_full_name [get_cells -of_objects $driver]]}]
+            if {[dict exists $delay_cells $inst] && [dict get $delay_cells $inst] < [llength $hold_cells] - 1} {
+                dict incr delay_cells $inst
+                replace_cell [get_cells $inst] [lindex $hold_cells [dict get $delay_cells $inst]]
+            } else {
+                insert_buffer -load_pins $pin -buffer_cell [lindex $hold_cells 0] -buffer_name eco_hold \
+                    -net_name eco_hold_net
+                set inst [get_full_name [get_cells -of_objects [driver_of $pin]]]
+                dict set delay_cells $inst 0
+                dict set cell_ends $inst [list $endpoint [lindex $path 1]]
+            }
+            lappend steps [list $endpoint $inst]
+        }
+
+        # Setup check
+        set undone 0
+        foreach step $steps {
+            lassign $step endpoint inst
+            set setup [get_property [get_pins $endpoint] slack_max]
+            if {$setup eq "" || $setup >= $setup_target} continue
+            set index [dict get $delay_cells $inst]
+            if {$index == 0} {
+                remove_buffers [get_cells $inst]
+                dict unset delay_cells $inst
+            } else {
+                dict set delay_cells $inst [incr index -1]
+                replace_cell [get_cells $inst] [lindex $hold_cells $index]
+            }
+            lappend blocked $endpoint
+            incr undone
+        }
+        puts "hold cells round $round: [llength $paths] endpoints under $insert_below ps,\
+            [expr {[llength $steps] - $undone}] cells added or larger, $undone steps undone for setup"
+        if {[llength $steps] == $undone} break
+    }
+    set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    dict for {name index} $delay_cells {
+        lassign [dict get $cell_ends $name] endpoint slack
+        lappend edits [list $name - [lindex $hold_cells $index] hold $endpoint \
+            [format "%.1f -> %.1f ps" $slack [get_property [get_pins $endpoint] slack_min]]]
+    }
+
+    # PLACEMENT
+    # Unchanged cells locked
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Wires of every net whose pins changed or whose cells moved or changed size are routed anew.
+    lassign [snapshot] cells_after nets_after
+    set touched {}
+    dict for {name state} $cells_after {
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+            foreach iterm [[$block findInst $name] getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+            }
+        }
+    }
+    dict for {name pins} $nets_after {
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { dict set touched $name 1 }
+    }
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "[dict size $touched] nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+    # ROUTE
+    # The router also routes again a few nets that were not taken up, where it reads the routed
+    # layout as breaking a rule: on the working build's route, 19 nets, 13 of them in the top's
+    # clock tree. It can then stop on a pin without an access point (DRT-1231) of such a net. The
+    # wires of every net on that pin's cell are then taken up as well, and the route runs again,
+    # three times at most.
+    if {[dict size $touched]} {
+        for {set attempt 1} {1} {incr attempt} {
+            set attempts $attempt
+            set route_log $reports/route_attempt$attempt.log
+            if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/drc.rpt \
+                    -droute_end_iter 64 -verbose 1]} message]} break
+            set file [open $route_log]
+            set text [read $file]
+            close $file
+            if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
+                fail "detailed route, attempt $attempt: $message"
+            }
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            if {$inst eq "NULL"} { fail "no cell for the pin $pin_name" }
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                dict set touched [$net getName] 1
+                lappend nets [$net getName]
+            }
+            puts "route attempt $attempt stopped at $pin_name; wires of [join $nets {, }] taken up"
+        }
+    }
+}
+set violations [expr {$attempts ? [drt::detailed_route_num_drvs] : 0}]
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+
+# FILL
+# Each threshold flavour takes fillers of its own beside its cells, placed again around the new
+# and swapped cells.
+if {[llength $edits]} {
+    if {!$routing} { remove_fillers }
     set fillers {}
     foreach vt $place_vts {
         foreach cell $fill_cells { lappend fillers [regsub {_[A-Z]+$} $cell _$vt] }
@@ -194,12 +465,26 @@ if {[llength $edits]} {
 }
 
 # RESULT
+# Edit counts
+set counts [dict create flavour_swaps 0 delay_cells_in_place 0 delay_cells_routed_again 0 delay_cells_inserted 0]
+foreach edit $edits {
+    switch -- [lindex $edit 3] {
+        delay { dict incr counts delay_cells_in_place }
+        "delay, routed" { dict incr counts delay_cells_routed_again }
+        default { dict incr counts [expr {[lindex $edit 1] eq "-" ? "delay_cells_inserted" : "flavour_swaps"}] }
+    }
+}
+set file [open $reports/unfit.txt w]
+dict for {name why} $unfit { puts $file "$name  wires: $why" }
+dict for {name why} $slow { puts $file "$name  twin: $why" }
+close $file
 set file [open $reports/edits.txt w]
-puts $file "[llength $edits] edits"
+dict for {key count} $counts { puts $file "$key $count" }
 foreach edit $edits { puts $file [join $edit "  "] }
 close $file
 puts "eco: [llength $edits] edits"
 
+# Misses left
 set slew_left [slew_misses]
 set hold_left [hold_paths]
 set setup_left [setup_paths]
@@ -225,4 +510,13 @@ if {$left_slew || $left_hold || $left_setup} {
 }
 
 finish_stage $out/13_eco.odb
+
+# Routing counts
+set file [open $reports/route.txt w]
+puts $file "nets_rerouted [dict size $touched]"
+puts $file "route_attempts $attempts"
+puts $file "router_violations $violations"
+puts $file "antenna_violations $antennas"
+close $file
 report_corners
+if {$violations || $antennas} { fail "$violations routing and $antennas antenna violations" }

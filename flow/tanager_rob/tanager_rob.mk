@@ -78,9 +78,10 @@ build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/
 
 # ECO
 # The routed database's last slew and hold misses, found by query and mended by threshold
-# flavour, which moves no wire (flow/tanager_rob/eco.tcl).
+# flavour and by delay cells put in place of buffers of the same outline, which move no wire,
+# and only then by inserted delay cells with an incremental route (flow/tanager_rob/eco.tcl).
 .PRECIOUS: build/tanager_rob/13_eco.odb
-build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl FORCE
+build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl flow/tanager_rob/in_place.tcl FORCE
 	$(call run_stage,tanager_rob,13_eco,$(OPENROAD) flow/tanager_rob/eco.tcl)
 
 # FINAL
