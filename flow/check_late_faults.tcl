@@ -18,8 +18,9 @@ switch $fault {
         }
     }
     port_skew {
-        # One register at a port is clocked through four more buffers.
-        set pin [get_pins [lindex [port_register_pins] 0]]
+        # One register at a port is clocked through four more buffers: the first by name, so
+        # that every run breaks the same one.
+        set pin [get_pins [lindex [lsort [port_register_pins]] 0]]
         set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
         set net [$iterm getNet]
         lassign [$iterm getAvgXY] found x y
