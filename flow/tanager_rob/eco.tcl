@@ -4,16 +4,25 @@ set ::clock_tree_built 1
 source flow/common.tcl
 source flow/corners.tcl
 source flow/tanager_rob/clocks.tcl
-load_stage $out/11_route.odb
+# The first round reads the routed stage. Where it has to route again, a second round
+# (ECO_ROUND=2) reads the first round's route and extraction and mends by the steps that move no
+# wire (ROUTED EDITS).
+set round_two [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2}]
+set source [expr {$round_two ? "13_eco_routed" : "11_route"}]
+if {$round_two} {
+    set reports $reports/after_route
+    file mkdir $reports
+}
+load_stage $out/$source.odb
 set block [ord::get_db_block]
 
 # PARASITICS
 # The routed stage's extraction is read, because extraction in this session would drop the
 # router's patches. A flavour swap or a delay cell put in place keeps the routed wires, so the
 # SPEF stays valid for both; the nets of inserted cells are estimated (ROUTED EDITS).
-foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
+foreach corner $corners { read_spef -corner $corner $out/$source.spef }
 read_constraints
-foreach corner $corners { read_spef -corner $corner $out/11_route.spef }
+foreach corner $corners { read_spef -corner $corner $out/$source.spef }
 report_corners _start
 
 # The ECO takes the last misses that the routed layout shows, found here by query, and mends them
@@ -22,8 +31,9 @@ report_corners _start
 #   2. delay cells in place: a buffer on a short hold path takes the kit's delay cell of the same
 #      outline, where the routed wires still land on its pins (flow/tanager_rob/in_place.tcl);
 #   3. only where hold endpoints stay under sign-off's own margin: delay cells put in place of
-#      buffers whose wires miss the new pins, then inserted delay cells; the nets of both alone
-#      are routed again.
+#      buffers whose wires miss the new pins, then inserted delay cells, after which the design
+#      is routed again along its global routes and a second round mends what that moved by
+#      steps 1 and 2.
 # A miss that none mends is reported and left to sign-off.
 #
 # Slew misses get no buffers. repair_design plans them on Steiner estimates, which lack the
@@ -274,9 +284,8 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # ROUTED EDITS
 # Where hold endpoints stay under sign-off's own margin, buffers whose wires missed their twin's
 # pins take it now, and endpoints still under that margin get delay cells in front of their
-# pins. Only the new cells move, and only the nets of changed cells are taken up. An incremental
-# detailed route of this top can stop on a pin without access (DRT-1231), and on one working
-# build's route with 28 inserted cells it left 76 violations, so these edits come last.
+# pins. Only the new cells move. The nets of changed cells get new global routes, and then the
+# whole design is routed again (ROUTE).
 
 # Each cell's master and place, and each net's pins
 proc snapshot {} {
@@ -295,9 +304,10 @@ proc snapshot {} {
 proc insert_paths {} {
     return [lmap path [paths_under min $::insert_below] { if {[lindex $path 3] eq "scan_en"} continue; set path }]
 }
-set routing [expr {[llength [insert_paths]] > 0}]
+set routing [expr {!$round_two && [llength [insert_paths]] > 0}]
 set touched {}
-set attempts 0
+set violations 0
+set antennas 0
 if {$routing} {
     remove_fillers
     lassign [snapshot] cells_before nets_before
@@ -309,8 +319,8 @@ if {$routing} {
     est::set_parasitics_src placement
 
     # DELAY CELLS ROUTED AGAIN
-    # Buffers whose wires missed their twin's pins now take it as well, and both their nets are
-    # routed again, still one a path and round, to the hold target. No cell moves for them.
+    # Buffers whose wires missed their twin's pins now take it as well, still one a path and
+    # round, to the hold target. No cell moves for them.
     unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
     for {set round 1} {$round <= $rounds} {incr round} {
         set changed [twin_round "delay, routed" 0]
@@ -394,7 +404,7 @@ if {$routing} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # Wires of every net whose pins changed or whose cells moved or changed size are routed anew.
+    # Every net whose pins changed or whose cells moved or changed size gets a new global route.
     lassign [snapshot] cells_after nets_after
     set touched {}
     dict for {name state} $cells_after {
@@ -412,43 +422,25 @@ if {$routing} {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "[dict size $touched] nets to route again"
     global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
     # ROUTE
-    # The router also routes again a few nets that were not taken up, where it reads the routed
-    # layout as breaking a rule: on the working build's route, 19 nets, 13 of them in the top's
-    # clock tree. It can then stop on a pin without an access point (DRT-1231) of such a net. The
-    # wires of every net on that pin's cell are then taken up as well, and the route runs again,
-    # three times at most.
-    if {[dict size $touched]} {
-        for {set attempt 1} {1} {incr attempt} {
-            set attempts $attempt
-            set route_log $reports/route_attempt$attempt.log
-            if {![catch {tee -file $route_log [list detailed_route -output_drc $reports/drc.rpt \
-                    -droute_end_iter 64 -verbose 1]} message]} break
-            set file [open $route_log]
-            set text [read $file]
-            close $file
-            if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
-                fail "detailed route, attempt $attempt: $message"
-            }
-            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-            if {$inst eq "NULL"} { fail "no cell for the pin $pin_name" }
-            set nets {}
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net isSpecial]} continue
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                dict set touched [$net getName] 1
-                lappend nets [$net getName]
-            }
-            puts "route attempt $attempt stopped at $pin_name; wires of [join $nets {, }] taken up"
-        }
+    # Every signal wire is taken up and the design is routed again along its global routes, the
+    # changed nets along their new ones. Routing only the changed nets was tried on two routes of
+    # this top: the router stopped on pins without access (DRT-1231), three times in one run, on
+    # cells beside the edits whose neighbours' wires it kept, and left 76 violations in the
+    # other. The second round then mends what the new route moved.
+    set wires 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr wires
     }
+    puts "[dict size $touched] nets with new global routes; wires of $wires nets routed again"
+    detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+    set violations [drt::detailed_route_num_drvs]
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
 }
-set violations [expr {$attempts ? [drt::detailed_route_num_drvs] : 0}]
-set antennas [check_antennas -report_file $reports/antenna.rpt]
 
 # FILL
 # Each threshold flavour takes fillers of its own beside its cells, placed again around the new
@@ -484,6 +476,27 @@ foreach edit $edits { puts $file [join $edit "  "] }
 close $file
 puts "eco: [llength $edits] edits"
 
+# Routing counts
+set file [open $reports/route.txt w]
+puts $file "nets_with_new_global_routes [dict size $touched]"
+puts $file "routed_again [expr {$routing ? "all" : "none"}]"
+puts $file "router_violations $violations"
+puts $file "antenna_violations $antennas"
+close $file
+
+if {$routing} {
+    finish_stage $out/13_eco_routed.odb
+    if {$violations || $antennas} { fail "$violations routing and $antennas antenna violations" }
+    # Extracted after the database is written, since extraction drops the router's patches. The
+    # second round reads it.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/13_eco_routed.spef
+    foreach corner $corners { read_spef -corner $corner $out/13_eco_routed.spef }
+    report_corners _routed
+    exit
+}
+
 # Misses left
 set slew_left [slew_misses]
 set hold_left [hold_paths]
@@ -510,13 +523,4 @@ if {$left_slew || $left_hold || $left_setup} {
 }
 
 finish_stage $out/13_eco.odb
-
-# Routing counts
-set file [open $reports/route.txt w]
-puts $file "nets_rerouted [dict size $touched]"
-puts $file "route_attempts $attempts"
-puts $file "router_violations $violations"
-puts $file "antenna_violations $antennas"
-close $file
 report_corners
-if {$violations || $antennas} { fail "$violations routing and $antennas antenna violations" }

@@ -79,10 +79,14 @@ build/tanager_rob/11_route.odb: build/tanager_rob/10_grt.odb $(TOP_COMMON) flow/
 # ECO
 # The routed database's last slew and hold misses, found by query and mended by threshold
 # flavour and by delay cells put in place of buffers of the same outline, which move no wire,
-# and only then by inserted delay cells with an incremental route (flow/tanager_rob/eco.tcl).
+# and only then by edits that the design is routed again for (flow/tanager_rob/eco.tcl).
 .PRECIOUS: build/tanager_rob/13_eco.odb
+# Where the first round routes again (13_eco_routed.odb), a second round mends what the new route
+# moved, without routing.
 build/tanager_rob/13_eco.odb: build/tanager_rob/11_route.odb $(TOP_COMMON) flow/tanager_rob/eco.tcl flow/tanager_rob/in_place.tcl FORCE
-	$(call run_stage,tanager_rob,13_eco,$(OPENROAD) flow/tanager_rob/eco.tcl)
+	$(call run_stage,tanager_rob,13_eco,rm -f build/tanager_rob/13_eco_routed.odb build/tanager_rob/13_eco_routed.spef && \
+		$(OPENROAD) flow/tanager_rob/eco.tcl && \
+		if test -f build/tanager_rob/13_eco_routed.spef; then ECO_ROUND=2 $(OPENROAD) flow/tanager_rob/eco.tcl; fi)
 
 # FINAL
 # The database, DEF, netlist and GDS that sign-off reads, from the ECO's database. The partition's
