@@ -17,15 +17,18 @@ optimize_mirroring
 unset_case_analysis [get_ports test_mode]
 set_false_path -from [get_ports test_mode]
 
-# SCAN INPUTS
-# Their minimum delay of 0 counts from the registers' mean arrival, and detailed routing moved
-# the capture registers' clocks: hold from the scan inputs fell by up to 17 ps after this stage
-# (tanager_rob-route-trial-1), past the repair's margin. This stage alone times them from 20 ps
-# before the reference, so that their hold repair keeps that much more.
+# CORE INPUTS
+# Their minimum delay of 0 counts from the registers' mean arrival, and detailed routing moves
+# the registers' and partitions' clocks against each other. Hold from the scan inputs fell by up
+# to 17 ps after this stage (tanager_rob-route-trial-1), and hold from the vault inputs into the
+# partitions, which pass one port buffer, by 18 ps and more: u_vault2's fell from at least 15 ps
+# here to -3.3 ps at FF after routing (tanager_rob-route-9), as the registers' mean at FF fell
+# from 255.0 to 236.9 ps. This stage alone times every data input of core_clk from 20 ps before
+# the reference, so that their hold repair keeps that much more.
 source /opt/signoff/sdc.tcl
-set scan_inputs {}
-for {set chain 0} {$chain < 88} {incr chain} { lappend scan_inputs [get_ports "scan_in\[$chain\]"] }
-set_input_delay {*}[at_mean_arrival core_clk] -min -20 $scan_inputs
+set core_inputs [get_ports -filter "direction == input" {vault* rsp_* tag*}]
+for {set chain 0} {$chain < 88} {incr chain} { lappend core_inputs [get_ports "scan_in\[$chain\]"] }
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 $core_inputs
 
 # ROUTE
 # Signals and clocks stay on M2 to M7, so the M8 and M9 mesh carries power alone. Clocks held to
