@@ -91,3 +91,7 @@ tanager_rob-route-7,f2a55ec,tanager_rob,11_route,21.7,0.0,6.4,,0,83316.9,,"detai
 tanager_rob-cts-8,7f5cbd6,tanager_rob,9_cts,,,,,,83316.9,,"exp_te: shared repair stage, test enable tree in the tree stage, stock chains: port skew 27.1 ps at SS; 943 scan inputs, 40 data and 95 macro pins missing hold at FF before repair; 3,073 endpoints, 3,763 hold buffers; test enable tree 1,173 buffers over 18,875 pins, 142.6 ps at SS before routing"
 tanager_rob-cts-9,b73b868,tanager_rob,9_cts,,,,,,83316.9,,"exp_te: as cts-8 with the chains stitched again in clock order: 36 scan inputs, 40 data and 88 macro pins missing hold before repair; 387 endpoints, 562 hold buffers; 14 hops captured over 10 ps late (726 before), 538 over the 14 ps limit (3,792), 39,779 um of chain (30,104); port skew 27.1 ps at SS"
 tanager_rob-grt-9,b73b868,tanager_rob,10_grt,17.4,0.0,14.6,0,,83316.9,10280.2,"exp_te: global route of cts-9: 4,827 endpoints under 15 ps, 4,909 and 236 hold buffers with no early stop; setup +17.4 ps at SS, hold +14.6 ps at FF; port skew 35.5 ps (FF), clock slew 48.3 ps at TT; no slew miss on the test enable tree; not routed"
+tanager_rob-eco-trial-2,uncommitted,tanager_rob,13_eco,,,,,76,83316.9,,"an ECO that inserts HB delay cells, on a route of the release 1.0 flow kept from working runs, in 5,510 s and 37 GB on 4 threads: 10 flavour swaps, 28 HB1xp67 cells inserted (most in front of staging_fifo bank 2's SRAM inputs), 61 nets routed incrementally; DRT-1231 on an untouched scan flop's SE in the first attempt, 76 router violations left after the second (clock nets against the rails, shorts among the write data nets beside the new cells); not kept"
+tanager_rob-eco-trial-3,b92ef62,tanager_rob,13_eco,,,,,,83316.9,,"the ECO's steps that move no wire, on the same route as eco-trial-2, in 175 s and 5 GB (SS and FF loaded): 10 flavour swaps and 19 BUFx2 to HB2xp67 in place, whose routed wires land on the new pins; 30 endpoints under 8 ps at FF before, 28 after the swaps, 9 after the delay cells (3 under 5 ps), their buffers' output wires off the HB2xp67 pin"
+tanager_rob-route-9,b1f180a,tanager_rob,11_route,20.0,0.0,-3.3,,0,83316.9,10280.2,"detailed route of grt-9 (rep2, by make) in 3,299 s on 8 threads, 0 violations; own extraction: setup +20.0 ps at SS, hold -3.3 ps at FF; 169 endpoints under 8 ps at FF, 165 of them vault inputs into the partitions through one port buffer (124 at u_vault2, worst vault2_cpl_valid -3.3 ps), the others scan_in[48] (-2.2 ps), tag3_ready and rsp_ready; registers' mean clock at FF 236.9 ps against 255.0 at global route; u_vault0 to 3 clock pins at FF 156.6, 151.9, 158.4, 149.8 ps"
+tanager_rob-eco-trial-4,b92ef62,tanager_rob,13_eco,,,,,,83316.9,,"the ECO on route-9 with changed nets alone routed again: 1 slew and 12 hold flavour swaps, 57 buffers to delay cells in place, 109 to delay cells with their nets routed again (218 nets); the router stopped on a pin without access (DRT-1231) at an untouched flop's D in the first attempt and at a swapped port buffer's Y in the second, with 112 violations after the second attempt's first pass; stopped"

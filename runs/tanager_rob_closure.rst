@@ -475,3 +475,54 @@ and one by make (rep2) from the same placement gave the same 7_repair.odb (8d758
 8_dpl.odb (b50e5ebd27118c72) and 9_cts.odb (e145764217354270), and then the same 10_grt.odb
 (5b99c8f368e78787) with 4,909 and 236 hold buffers in both. Detailed routing, the ECO and the
 final stage were not repeated at the top.
+
+Release 1.0.1: hold after routing, and the ECO's delay cells
+------------------------------------------------------------
+
+The ECO stage of release 1.0 mended hold by threshold flavour alone, and a hold buffer already at
+RVT could not be slowed further: the second clean build kept -4.0 ps at FF. The ECO now has three
+steps, each taken only for what the one before leaves (flow/tanager_rob/eco.tcl):
+
+1. Threshold flavour, as before: the flavours of a cell share one layout but for the implant.
+2. Delay cells in place. BUFx2, BUFx3 and BUFx4 have delay cells of the same outline in the kit
+   (HB2xp67, HB3xp67, HB4xp67), whose A and Y pins lie on the same M1 tracks but are shorter or
+   longer in places. flow/tanager_rob/in_place.tcl reads the M1 shapes that a buffer's own nets
+   put inside its outline (each V1 via's M1 enclosure and any M1 segment) and lets the buffer
+   take the delay cell only where each of them still shares area with the new pin and keeps
+   the kit's 18 nm M1 spacing from the cell's other M1 shapes. No wire moves. On one route
+   (tanager_rob-route-7's database), 5,242 of 13,963 BUFx2 passed and 8,721 did not, their Y
+   wire landing on the part of the pin that HB2xp67 has not; with the buffer's own master in
+   place of the delay cell, all 13,963 passed. At FF a BUFx2 at RVT takes 17.2 ps and HB2xp67
+   28.7 ps (20 ps input slew, 1.5 fF); at SS 30.1 and 54.6 ps. A swap stays only where the
+   cell's output keeps 5 ps of setup and its loads the slew target.
+3. Routed edits, only where endpoints stay under sign-off's own 5 ps margin: buffers whose
+   wires missed the delay cell's pins take it anyway, and endpoints still short get inserted
+   delay cells. The changed nets get new global routes, and every signal wire is then taken up
+   and the design routed again along its global routes. A second round (ECO_ROUND=2) then reads
+   that route's own extraction and mends what it moved by steps 1 and 2 alone.
+
+Step 3 routes everything because routing only the changed nets failed twice at this top. With 28
+inserted HB1xp67 cells on a route of the release 1.0 flow (tanager_rob-eco-trial-2), most of them
+in front of staging_fifo bank 2's SRAM inputs, where the port's hold buffers already crowd the
+macro's pin edge, 61 nets were routed again: the router stopped on a pin without access
+(DRT-1231) at an untouched scan flop, and after a second attempt left 76 violations, clock nets
+against the rails and shorts among the write data nets beside the new cells, in 5,510 s and
+37 GB. On tanager_rob-route-9 (eco-trial-4), with 109 buffers swapped in place and their 218 nets
+taken up, it stopped on DRT-1231 at an untouched flop's D and then at a swapped port buffer's Y,
+with 112 violations after the second attempt's first pass. The route keeps the neighbours' wires
+that block the new pins' access.
+
+Steps 1 and 2 on the first of those routes (eco-trial-3) took 175 s: 10 flavour swaps took the
+endpoints under 8 ps at FF from 30 to 28, and 19 buffers to HB2xp67 in place from 28 to 9, 3 of
+them under 5 ps.
+
+**Hold after routing.** tanager_rob-route-9, the first route of the 1.0.1 flow (grt-9's database,
+3,299 s, no violations), read setup +20.0 ps at SS and hold -3.3 ps at FF by its own extraction,
+where its global route had repaired every endpoint to 15 ps. Of the 169 endpoints under 8 ps at
+FF, 165 were vault inputs into the partitions through their port buffer alone (124 at u_vault2,
+the latest partition clock pin: 158.4 ps at FF against 149.8 to 156.6 ps for the others); the
+rest were scan_in[48] (-2.2 ps), tag3_ready (+3.9 ps) and rsp_ready (+7.8 ps). An input's
+minimum delay of 0 counts from the registers' mean clock arrival, which fell at FF from 255.0 ps
+at global route to 236.9 ps after routing, while the partitions' pins moved less. The global
+route stage already timed the scan inputs from 20 ps before that reference for the same reason
+(tanager_rob-route-trial-1); it now does so for every data input of core_clk.
