@@ -95,3 +95,4 @@ tanager_rob-eco-trial-2,uncommitted,tanager_rob,13_eco,,,,,76,83316.9,,"an ECO t
 tanager_rob-eco-trial-3,b92ef62,tanager_rob,13_eco,,,,,,83316.9,,"the ECO's steps that move no wire, on the same route as eco-trial-2, in 175 s and 5 GB (SS and FF loaded): 10 flavour swaps and 19 BUFx2 to HB2xp67 in place, whose routed wires land on the new pins; 30 endpoints under 8 ps at FF before, 28 after the swaps, 9 after the delay cells (3 under 5 ps), their buffers' output wires off the HB2xp67 pin"
 tanager_rob-route-9,b1f180a,tanager_rob,11_route,20.0,0.0,-3.3,,0,83316.9,10280.2,"detailed route of grt-9 (rep2, by make) in 3,299 s on 8 threads, 0 violations; own extraction: setup +20.0 ps at SS, hold -3.3 ps at FF; 169 endpoints under 8 ps at FF, 165 of them vault inputs into the partitions through one port buffer (124 at u_vault2, worst vault2_cpl_valid -3.3 ps), the others scan_in[48] (-2.2 ps), tag3_ready and rsp_ready; registers' mean clock at FF 236.9 ps against 255.0 at global route; u_vault0 to 3 clock pins at FF 156.6, 151.9, 158.4, 149.8 ps"
 tanager_rob-eco-trial-4,b92ef62,tanager_rob,13_eco,,,,,,83316.9,,"the ECO on route-9 with changed nets alone routed again: 1 slew and 12 hold flavour swaps, 57 buffers to delay cells in place, 109 to delay cells with their nets routed again (218 nets); the router stopped on a pin without access (DRT-1231) at an untouched flop's D in the first attempt and at a swapped port buffer's Y in the second, with 112 violations after the second attempt's first pass; stopped"
+tanager_rob-grt-10,9418de5,tanager_rob,10_grt,10.2,0.0,14.6,0,,83316.9,10338.8,"rep2: global route of cts-9's database with every data input of core_clk timed from 20 ps before the registers' mean (only the scan inputs before): 5,324 endpoints under 15 ps, 4,301 and 210 hold buffers (grt-9: 4,827 endpoints, 4,909 and 236); setup +10.2 ps at SS, hold +14.6 ps at FF; port skew 34.9 ps at FF; 57,328 cells; 2,129 s on 8 threads"
