@@ -97,4 +97,4 @@ tanager_rob-route-9,b1f180a,tanager_rob,11_route,20.0,0.0,-3.3,,0,83316.9,10280.
 tanager_rob-eco-trial-4,b92ef62,tanager_rob,13_eco,,,,,,83316.9,,"the ECO on route-9 with changed nets alone routed again: 1 slew and 12 hold flavour swaps, 57 buffers to delay cells in place, 109 to delay cells with their nets routed again (218 nets); the router stopped on a pin without access (DRT-1231) at an untouched flop's D in the first attempt and at a swapped port buffer's Y in the second, with 112 violations after the second attempt's first pass; stopped"
 tanager_rob-grt-10,9418de5,tanager_rob,10_grt,10.2,0.0,14.6,0,,83316.9,10338.8,"rep2: global route of cts-9's database with every data input of core_clk timed from 20 ps before the registers' mean (only the scan inputs before): 5,324 endpoints under 15 ps, 4,301 and 210 hold buffers (grt-9: 4,827 endpoints, 4,909 and 236); setup +10.2 ps at SS, hold +14.6 ps at FF; port skew 34.9 ps at FF; 57,328 cells; 2,129 s on 8 threads"
 tanager_rob-route-10,9418de5,tanager_rob,11_route,16.4,0.0,-2.0,,0,83316.9,10338.8,"rep2: detailed route of grt-10 in 3,853 s on 8 threads, 0 violations; own extraction: setup +16.4 ps at SS, hold -2.0 ps at FF; the vault inputs keep at least 6.7 ps at FF; 7 endpoints under 8 ps, all scan inputs but one: scan_in[48] to staging_fifo written[121] SI -2.0 ps and scan_in[37] to [47] into u_vault3 at 0.7 to 9.1 ps"
-tanager_rob-eco-10,e52fed2,tanager_rob,13_eco,16.4,0.0,7.3,,0,83316.9,10338.8,"rep2: ECO on route-10 in 3,950 s on 8 threads. First round: 2 slew and 1 hold flavour swaps, 1 BUFx3 to HB3xp67 in place (scan_in[48]'s path), 5 port buffers of scan inputs into u_vault3 to HB2xp67 whose wires missed the new pins, so 10 nets got new global routes and all 59,329 nets were routed again along their global routes: 0 violations. Second round on that route's extraction: no edit; hold +7.3 ps at FF (1 endpoint under 8 ps), setup +16.4 ps at SS; 17 pins over the 304 ps slew target, 16 of them behind response_merge place6008 (BUFx10, already SLVT) up to 361.3 ps, over the 320 ps limit, where the first route had needed only its swap to SLVT"
+tanager_rob-eco-10,e52fed2,tanager_rob,13_eco,16.4,0.0,7.3,,0,83316.9,10338.8,"rep2: ECO on route-10 in 3,950 s on 8 threads. First round: 2 slew and 1 hold flavour swaps, 1 BUFx3 to HB3xp67 in place (scan_in[48]'s path), 5 port buffers of scan inputs into u_vault3 to HB2xp67 whose wires missed the new pins, so 10 nets got new global routes and all 59,329 nets were routed again along their global routes: 0 violations. Second round on that route's extraction: no edit; hold +7.3 ps at FF (1 endpoint under 8 ps), setup +16.4 ps at SS; 17 pins over the 304 ps slew target, 16 of them on response_merge net6008 behind place6008 (BUFx10, swapped to SLVT in the first round) up to 361.3 ps, over the 320 ps limit; route-10 itself had 11 pins over 320 ps on that net, up to 363.3 ps (31 pins over 43 by 12 um)"
