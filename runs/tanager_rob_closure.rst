@@ -526,3 +526,27 @@ minimum delay of 0 counts from the registers' mean clock arrival, which fell at 
 at global route to 236.9 ps after routing, while the partitions' pins moved less. The global
 route stage already timed the scan inputs from 20 ps before that reference for the same reason
 (tanager_rob-route-trial-1); it now does so for every data input of core_clk.
+
+**Global route with the input margin (grt-10, route-10).** With every data input of core_clk
+timed from 20 ps before the reference at global route, the repair there inserted 4,301 and 210
+hold buffers (grt-9: 4,909 and 236), and routing left setup +16.4 ps at SS and hold -2.0 ps at FF
+(route-10, 3,853 s, no violations). The vault inputs kept at least 6.7 ps. The seven endpoints
+under 8 ps were all scan inputs but one: scan_in[48] into staging_fifo's written[121] at -2.0 ps,
+whose capture clock comes 30 ps after the registers' mean, and scan_in[37] to [47] into
+u_vault3's scan inputs, whose hold arc is 78.1 ps against the data inputs' 56.4 ps. These had
+been timed from 20 ps early before, and still fell by up to 37 ps, over port wires that the
+global route estimated as slower than the router made them.
+
+**The ECO on route-10 (eco-10, 3,950 s).** Step 1 swapped two slew drivers to SLVT and scan_in[48]'s
+BUFx3 from LVT to RVT; step 2 put HB3xp67 in that BUFx3's place (-2.0 to above 8 ps). Five port
+buffers of the scan inputs into u_vault3, at 0.7 to 7.8 ps, had output wires off HB2xp67's pin,
+so step 3 swapped them anyway, gave their 10 nets new global routes, and routed all 59,329 nets
+again: no violation, no antenna miss. The second round found hold +7.3 ps at FF (one endpoint,
+a shift hop, under 8 ps), setup +16.4 ps at SS, and nothing to mend by steps 1 and 2.
+
+It also found 17 pins over its 304 ps slew target, 16 of them on response_merge's net6008 (31
+pins over 43 by 12 um, behind the BUFx10 place6008) up to 361.3 ps, over the 320 ps limit. That
+net was over the limit in route-10 already (11 pins, up to 363.3 ps with the BUFx10 at LVT), so
+the new route did not make the miss, and the ECO cannot mend it: its driver is at the fastest
+flavour, and it buffers no net (see the ECO's slew note above). The global route's repair held
+it under 256 ps (its 20% margin) by its own estimate.
