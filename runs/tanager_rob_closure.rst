@@ -549,5 +549,7 @@ pins over 43 by 12 um, behind the BUFx10 place6008) up to 361.3 ps, over the 320
 net was over the limit in route-10 already (11 pins, up to 363.3 ps with the BUFx10 at LVT), so
 the new route did not make the miss, and the ECO cannot mend it: its driver is at the fastest
 flavour, and it buffers no net (see the ECO's slew note above). The global route's repair works
-to 256 ps (a 20% margin) on its own estimate; why its estimate of this net fell so far short was
-not read.
+to 256 ps (a 20% margin) on its own estimate. A global route of grt-10's database run again in a
+separate session estimated this net at 22.6 fF of wire and at most 174 ps of slew at SS; route-10's
+extraction gives it 12.8 fF to ground, 16.5 fF of coupling and 231 resistor segments of
+8.8 kohm in all. Why the routed wire is so much slower (its layers, its detours) was not read.

@@ -32,6 +32,16 @@ end to end, so no figure of this README comes from one yet:
   same in every build of one commit but not few (runs/tanager_rob_closure.rst, Release 1.0.1).
 - scan_en has a planned tree (1,173 buffers, 142.6 ps of slew at SS before routing), built in
   the top's tree stage.
+- The top's ECO mends hold with the kit's delay cells. A buffer on a short hold path takes the
+  HB cell of its outline where its routed wires still land on the new pins, which moves no wire;
+  only endpoints left under 5 ps lead to edits that the design is routed again for, followed by
+  a second round on that route. On tanager_rob-route-10 it took hold from -2.0 to +7.3 ps at FF
+  with one delay cell in place and five routed again (runs/tanager_rob_closure.rst, Release
+  1.0.1: hold after routing).
+- The global route stage times every data input of core_clk from 20 ps before the registers'
+  mean, as it did the scan inputs alone before: the vault inputs into the partitions had lost
+  18 ps and more of hold between global and detailed routing (-3.3 ps at FF on route-9, at least
+  +6.7 ps on route-10).
 - The timing views are tables over clock slew and data slew. On the release databases the top's
   and the partition's Liberty now agree with flat timing within 5.9 ps everywhere, against a
   tolerance of 8 ps derived from the hold uncertainty (runs/liberty_views.rst, doc/integration.rst).
@@ -112,9 +122,14 @@ Open:
 - No sign-off check is open on the release build. Its hand-off views missed the Liberty comparison
   by up to 11.2 ps at output setup at SS. The views written by the current flow pass it on the
   same databases, so signoff/pending is empty.
-- The hold margin at the top comes from the route it gets. The ECO stage mends hold by threshold
-  flavour only, so a route that leaves an RVT hold buffer under 5 ps stays there
-  (runs/tanager_rob_closure.rst).
+- **Slew at the top after routing.** On route-10, response_merge's net6008 (a BUFx10 over 30
+  loads in 43 by 12 um) reads up to 363.3 ps against the 320 ps limit, where the global route
+  estimated 174 ps; its routed wire has 29.2 fF and 8.8 kohm of segments. The ECO swaps slew
+  drivers by flavour only, so it left 361.3 ps (eco-10). The cause is at the placement and global
+  route stages' buffering of long nets and is not yet fixed (runs/tanager_rob_closure.rst).
+- The ECO's routed step routes the whole design again (66 minutes on eco-10), since routing the
+  changed nets alone stopped on pins without access at this top. A build whose first route
+  leaves hold endpoints under 5 ps that no delay cell in place mends takes that much longer.
 - No clean build of the changed flow has run: the release 1.0.1 build, its hand-off and its
   `--release` runs are still to come.
 
