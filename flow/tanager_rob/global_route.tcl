@@ -19,16 +19,21 @@ set_false_path -from [get_ports test_mode]
 
 # CORE INPUTS
 # Their minimum delay of 0 counts from the registers' mean arrival, and detailed routing moves
-# the registers' and partitions' clocks against each other. Hold from the scan inputs fell by up
-# to 17 ps after this stage (tanager_rob-route-trial-1), and hold from the vault inputs into the
-# partitions, which pass one port buffer, by 18 ps and more: u_vault2's fell from at least 15 ps
-# here to -3.3 ps at FF after routing (tanager_rob-route-9), as the registers' mean at FF fell
-# from 255.0 to 236.9 ps. This stage alone times every data input of core_clk from 20 ps before
-# the reference, so that their hold repair keeps that much more.
+# the registers' and partitions' clocks against each other and shortens the long port wires'
+# delay estimates. Hold from the vault inputs into the partitions, which pass one port buffer,
+# fell by 18 ps and more: u_vault2's from at least 15 ps here to -3.3 ps at FF after routing
+# (tanager_rob-route-9), as the registers' mean at FF fell from 255.0 to 236.9 ps. Timed from
+# 20 ps before the reference, they kept at least 6.7 ps (tanager_rob-route-10), but the scan
+# inputs, timed so already, fell by up to 37 ps: scan_in[48] to -2.0 ps and eleven scan inputs
+# into u_vault3 to 0.7 to 9.1 ps, over long wires from their ports. This stage alone times the
+# scan inputs from 40 ps before the reference and the other data inputs of core_clk from 20 ps,
+# so that their hold repair keeps that much more.
 source /opt/signoff/sdc.tcl
 set core_inputs [get_ports -filter "direction == input" {vault* rsp_* tag*}]
-for {set chain 0} {$chain < 88} {incr chain} { lappend core_inputs [get_ports "scan_in\[$chain\]"] }
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 $core_inputs
+set scan_inputs {}
+for {set chain 0} {$chain < 88} {incr chain} { lappend scan_inputs [get_ports "scan_in\[$chain\]"] }
+set_input_delay {*}[at_mean_arrival core_clk] -min -40 $scan_inputs
 
 # ROUTE
 # Signals and clocks stay on M2 to M7, so the M8 and M9 mesh carries power alone. Clocks held to
