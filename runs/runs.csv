@@ -98,4 +98,4 @@ tanager_rob-eco-trial-4,b92ef62,tanager_rob,13_eco,,,,,,83316.9,,"the ECO on rou
 tanager_rob-grt-10,9418de5,tanager_rob,10_grt,10.2,0.0,14.6,0,,83316.9,10338.8,"rep2: global route of cts-9's database with every data input of core_clk timed from 20 ps before the registers' mean (only the scan inputs before): 5,324 endpoints under 15 ps, 4,301 and 210 hold buffers (grt-9: 4,827 endpoints, 4,909 and 236); setup +10.2 ps at SS, hold +14.6 ps at FF; port skew 34.9 ps at FF; 57,328 cells; 2,129 s on 8 threads"
 tanager_rob-route-10,9418de5,tanager_rob,11_route,16.4,0.0,-2.0,,0,83316.9,10338.8,"rep2: detailed route of grt-10 in 3,853 s on 8 threads, 0 violations; own extraction: setup +16.4 ps at SS, hold -2.0 ps at FF; the vault inputs keep at least 6.7 ps at FF; 7 endpoints under 8 ps, all scan inputs but one: scan_in[48] to staging_fifo written[121] SI -2.0 ps and scan_in[37] to [47] into u_vault3 at 0.7 to 9.1 ps"
 tanager_rob-eco-10,e52fed2,tanager_rob,13_eco,16.4,0.0,7.3,,0,83316.9,10338.8,"rep2: ECO on route-10 in 3,950 s on 8 threads. First round: 2 slew and 1 hold flavour swaps, 1 BUFx3 to HB3xp67 in place (scan_in[48]'s path), 5 port buffers of scan inputs into u_vault3 to HB2xp67 whose wires missed the new pins, so 10 nets got new global routes and all 59,329 nets were routed again along their global routes: 0 violations. Second round on that route's extraction: no edit; hold +7.3 ps at FF (1 endpoint under 8 ps), setup +16.4 ps at SS; 17 pins over the 304 ps slew target, 16 of them on response_merge net6008 behind place6008 (BUFx10, swapped to SLVT in the first round) up to 361.3 ps, over the 320 ps limit; route-10 itself had 11 pins over 320 ps on that net, up to 363.3 ps (31 pins over 43 by 12 um)"
-tanager_rob-grt-11,uncommitted,tanager_rob,10_grt,17.8,0.0,13.6,0,,83316.9,10342.5,"optx: as grt-10 with the scan inputs timed from 40 ps before the registers' mean and the other core_clk inputs from 20 ps: 5,354 endpoints under 15 ps, 4,329 and 517 hold buffers; setup +17.8 ps at SS, hold +13.6 ps at FF; port skew 28.5 ps at FF; 57,419 cells; 2,281 s on 8 threads; its detailed route was stopped by the system for memory 8 minutes in, while the top's sign-off of eco-10 ran beside it, and was not run again"
+tanager_rob-grt-11,11a7246,tanager_rob,10_grt,17.8,0.0,13.6,0,,83316.9,10342.5,"optx: as grt-10 with the scan inputs timed from 40 ps before the registers' mean and the other core_clk inputs from 20 ps: 5,354 endpoints under 15 ps, 4,329 and 517 hold buffers; setup +17.8 ps at SS, hold +13.6 ps at FF; port skew 28.5 ps at FF; 57,419 cells; 2,281 s on 8 threads; its detailed route was stopped by the system for memory 8 minutes in, while the top's sign-off of eco-10 ran beside it, and was not run again"

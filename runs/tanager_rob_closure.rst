@@ -553,3 +553,10 @@ to 256 ps (a 20% margin) on its own estimate. A global route of grt-10's databas
 separate session estimated this net at 22.6 fF of wire and at most 174 ps of slew at SS; route-10's
 extraction gives it 12.8 fF to ground, 16.5 fF of coupling and 231 resistor segments of
 8.8 kohm in all. Why the routed wire is so much slower (its layers, its detours) was not read.
+
+**Scan inputs from 40 ps early (grt-11).** The global route stage now times the scan inputs from
+40 ps before the reference, the other core_clk inputs from 20 ps. At global route (grt-11, from
+the same tree stage database) the repair inserted 4,329 and 517 hold buffers and left setup
++17.8 ps at SS and hold +13.6 ps at FF, with no overflow. Its detailed route was stopped by the
+system for memory 8 minutes in, while the top's sign-off of eco-10 ran beside it, so whether the
+scan inputs now keep 5 ps after routing has not been seen.

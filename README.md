@@ -38,10 +38,11 @@ end to end, so no figure of this README comes from one yet:
   a second round on that route. On tanager_rob-route-10 it took hold from -2.0 to +7.3 ps at FF
   with one delay cell in place and five routed again (runs/tanager_rob_closure.rst, Release
   1.0.1: hold after routing).
-- The global route stage times every data input of core_clk from 20 ps before the registers'
-  mean, as it did the scan inputs alone before: the vault inputs into the partitions had lost
-  18 ps and more of hold between global and detailed routing (-3.3 ps at FF on route-9, at least
-  +6.7 ps on route-10).
+- The global route stage times the data inputs of core_clk from 20 ps before the registers'
+  mean, as it did the scan inputs alone before, and the scan inputs now from 40 ps: the vault
+  inputs into the partitions had lost 18 ps and more of hold between global and detailed routing
+  (-3.3 ps at FF on route-9, at least +6.7 ps on route-10), and the scan inputs up to 37 ps
+  (route-10). The 40 ps has been judged at global route only (grt-11).
 - The timing views are tables over clock slew and data slew. On the release databases the top's
   and the partition's Liberty now agree with flat timing within 5.9 ps everywhere, against a
   tolerance of 8 ps derived from the hold uncertainty (runs/liberty_views.rst, doc/integration.rst).
