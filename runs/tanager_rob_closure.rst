@@ -560,3 +560,13 @@ the same tree stage database) the repair inserted 4,329 and 517 hold buffers and
 +17.8 ps at SS and hold +13.6 ps at FF, with no overflow. Its detailed route was stopped by the
 system for memory 8 minutes in, while the top's sign-off of eco-10 ran beside it, so whether the
 scan inputs now keep 5 ps after routing has not been seen.
+
+**Sign-off of eco-10 (tanager_rob-final-10).** `make signoff` in the same build folder took the
+ECO's database through the final stage and views and signed the top off in 2,059 s: SIGNOFF FAIL,
+in electrical alone. Slew is over 320 ps at 9 pins at SS and TT and 11 at FF in both modes, the
+worst response_merge place6007/A at 361.3 ps at FF, all on net6008. Every slack item passed: setup
++16.4 ps at SS, hold +7.3 ps at FF in func and in scan_shift, the figure the ECO's second round
+read on the same endpoint. Port skew 30.0 ps, clock slew 44.8 ps, IR drop 1.900%, 291.3 mW,
+57,330 placed cells, DRC clean. The partition signed off again beside it (SIGNOFF PASS), and the
+scan shift runs of both levels, the four-state reset run, the staging probe and both targets
+checks passed with their refusals.

@@ -143,8 +143,9 @@ proc paths_under {side target} {
 # nearest the endpoint first, one cell a path and round.
 #
 # Sign-off's hold margin is 5 ps. The first two steps mend to 8 ps, since this session times the
-# flow's extraction where sign-off extracts the layout afresh (the difference on one build is in
-# runs/tanager_rob_closure.rst).
+# flow's extraction where sign-off extracts the layout afresh. On eco-10 both read the worst
+# endpoint at +7.3 ps at FF (runs/tanager_rob_closure.rst); the 3 ps stay for routes where they
+# differ.
 # Paths from scan_en are left alone. The flow frees it, but every mode of sign-off holds it
 # constant, so no hold from it is signed off.
 proc hold_paths {} {

@@ -123,11 +123,14 @@ Open:
 - No sign-off check is open on the release build. Its hand-off views missed the Liberty comparison
   by up to 11.2 ps at output setup at SS. The views written by the current flow pass it on the
   same databases, so signoff/pending is empty.
-- **Slew at the top after routing.** On route-10, response_merge's net6008 (a BUFx10 over 30
-  loads in 43 by 12 um) reads up to 363.3 ps against the 320 ps limit, where the global route
-  estimated 174 ps; its routed wire has 29.2 fF and 8.8 kohm of segments. The ECO swaps slew
-  drivers by flavour only, so it left 361.3 ps (eco-10). The cause is at the placement and global
-  route stages' buffering of long nets and is not yet fixed (runs/tanager_rob_closure.rst).
+- **The changed flow's top fails sign-off in slew.** The first top of the changed flow taken
+  through sign-off (tanager_rob-final-10, from route-10 and eco-10 in a working build folder, not
+  a clean build) ended SIGNOFF FAIL in electrical alone: 11 pins at FF over the 320 ps slew
+  limit, up to 361.3 ps, all on response_merge's net6008 (a BUFx10 over 30 loads in 43 by
+  12 um). Every slack item passed, hold at +7.3 ps at FF in both modes. The global route had
+  estimated that net at 174 ps; routed, it has 29.2 fF and 8.8 kohm of segments, and it was over
+  the limit in route-10 before the ECO. The ECO swaps slew drivers by flavour only. The cause is
+  at the buffering of long nets before routing and is not yet fixed (runs/tanager_rob_closure.rst).
 - The ECO's routed step routes the whole design again (66 minutes on eco-10), since routing the
   changed nets alone stopped on pins without access at this top. A build whose first route
   leaves hold endpoints under 5 ps that no delay cell in place mends takes that much longer.
