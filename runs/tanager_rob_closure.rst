@@ -569,4 +569,7 @@ worst response_merge place6007/A at 361.3 ps at FF, all on net6008. Every slack 
 read on the same endpoint. Port skew 30.0 ps, clock slew 44.8 ps, IR drop 1.900%, 291.3 mW,
 57,330 placed cells, DRC clean. The partition signed off again beside it (SIGNOFF PASS), and the
 scan shift runs of both levels, the four-state reset run, the staging probe and both targets
-checks passed with their refusals.
+checks passed with their refusals. Flat timing of both netlists passed in every session (setup
++16.4 ps at SS, hold +20.3 ps at SS and +7.3 ps at FF in func; the partitions' scan group keeps
++23.3 ps of hold at FF in func at u_vault3), and refused its three faults. `make signoff` ended
+FAIL on the top's sign-off alone.
