@@ -428,9 +428,9 @@ if {$routing} {
     # ROUTE
     # Every signal wire is taken up and the design is routed again along its global routes, the
     # changed nets along their new ones. Routing only the changed nets was tried on two routes of
-    # this top: the router stopped on pins without access (DRT-1231), three times in one run, on
-    # cells beside the edits whose neighbours' wires it kept, and left 76 violations in the
-    # other. The second round then mends what the new route moved.
+    # this top: on one the router stopped on pins without access (DRT-1231) in two attempts in a
+    # row, at an untouched flop and then at a swapped buffer, with neighbours' wires in place; on
+    # the other it left 76 violations. The second round then mends what the new route moved.
     set wires 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
