@@ -47,12 +47,29 @@ report_corners _before_repair
 # REPAIR
 # With global-route parasitics, setup at SS and hold at FF, routed again incrementally. The
 # legalized repairs move registers, whose rerouted clock wires move their arrivals, so a second
-# round repairs on the new route. Slew and load keep a margin, since detailed routing lengthened
-# the long test enable nets of the clock gate copies by up to 70 ps of slew over their global
-# route. The partitions' input pins are held to the limits of their Liberty.
-foreach round {1 2} {
+# round repairs on the new route. The partitions' input pins are held to the limits of their
+# Liberty.
+#
+# Slew and load keep a margin, since detailed routing lengthened the long test enable nets of
+# the clock gate copies by up to 70 ps of slew over their global route. A round's timing repair
+# and legalization also move cells after its electrical repair, and the incremental route that
+# follows can take a moved net down to M2 and M3, whose resistance per um is about twice M4's:
+# on tanager_rob-grt-10, response_merge/net6008 (a BUFx10 over 30 loads) left this stage at
+# 322.5 ps of slew at FF, where a fresh global route of the same placement gives 173 ps, and was
+# routed to 361.3 ps (tanager_rob-route-10). Rounds therefore go on, up to four, until a round's
+# electrical repair finds nothing on the previous round's route.
+for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    tee -variable log [list repair_design -slew_margin $slew_margin -cap_margin $cap_margin]
+    set found 0
+    foreach {all count} [regexp -all -inline {Found (\d+) (?:slew|capacitance|fanout|long wire)} $log] {
+        incr found $count
+    }
+    puts "repair round $round: electrical repair found $found"
+    if {$round > 2 && $found == 0} {
+        global_route -end_incremental
+        break
+    }
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $route_hold_margin
     detailed_placement

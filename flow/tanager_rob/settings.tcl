@@ -113,7 +113,10 @@ set port_skew_limit 30                  ;# ps from the mean, at every corner
 
 # ROUTING STAGES
 set route_adjustment 0.2                ;# M2 to M7, global route
-set slew_margin 20                      ;# %, repair at global route, for nets that routing lengthens
+set slew_margin 35                      ;# %, repair at global route, for nets that routing lengthens:
+                                        ;# on tanager_rob-route-10, pins routed over 200 ps had up to
+                                        ;# 1.56 times (90th percentile 1.36) their global-route slew
+set cap_margin 20                       ;# %, the same for load
 set route_hold_margin 15                ;# ps, repair at global route, over the 5 ps that routes of it differ by
 set route_threads 8                     ;# detailed route, when the machine has room
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
