@@ -100,3 +100,4 @@ tanager_rob-route-10,9418de5,tanager_rob,11_route,16.4,0.0,-2.0,,0,83316.9,10338
 tanager_rob-eco-10,e52fed2,tanager_rob,13_eco,16.4,0.0,7.3,,0,83316.9,10338.8,"rep2: ECO on route-10 in 3,950 s on 8 threads. First round: 2 slew and 1 hold flavour swaps, 1 BUFx3 to HB3xp67 in place (scan_in[48]'s path), 5 port buffers of scan inputs into u_vault3 to HB2xp67 whose wires missed the new pins, so 10 nets got new global routes and all 59,329 nets were routed again along their global routes: 0 violations. Second round on that route's extraction: no edit; hold +7.3 ps at FF (1 endpoint under 8 ps), setup +16.4 ps at SS; 17 pins over the 304 ps slew target, 16 of them on response_merge net6008 behind place6008 (BUFx10, swapped to SLVT in the first round) up to 361.3 ps, over the 320 ps limit; route-10 itself had 11 pins over 320 ps on that net, up to 363.3 ps (31 pins over 43 by 12 um)"
 tanager_rob-grt-11,11a7246,tanager_rob,10_grt,17.8,0.0,13.6,0,,83316.9,10342.5,"optx: as grt-10 with the scan inputs timed from 40 ps before the registers' mean and the other core_clk inputs from 20 ps: 5,354 endpoints under 15 ps, 4,329 and 517 hold buffers; setup +17.8 ps at SS, hold +13.6 ps at FF; port skew 28.5 ps at FF; 57,419 cells; 2,281 s on 8 threads; its detailed route was stopped by the system for memory 8 minutes in, while the top's sign-off of eco-10 ran beside it, and was not run again"
 tanager_rob-final-10,e52fed2,tanager_rob,12_final,16.4,0.0,7.3,0,0,83316.9,,"rep2, make signoff on eco-10 (flow of 9418de5 for the global route, e52fed2 for the ECO): SIGNOFF FAIL in electrical alone, slew 9 pins over 320 ps at SS and TT and 11 at FF in both modes, worst response_merge place6007/A 361.3 ps at FF (net6008); slack passed: setup +16.4 ps at SS, hold +7.3 ps at FF in func and scan_shift, as the ECO's second round read; port skew 30.0 ps, clock slew 44.8 ps, IR 1.900%, 291.3 mW, 57,330 placed cells, DRC 0; sign-off 2,059 s; flat timing passed every session (+16.4 ps setup SS, +7.3 ps hold FF); the build step took 4,425 s (ECO 3,950 s, final stage and views; the route was built before)"
+tanager_rob-grt-12,66ded07,tanager_rob,10_grt,0.4,0.0,14.9,0,,83316.9,10372.9,"optx, the stage's script run by hand on grt-11's tree stage database: repair rounds until electrical repair finds nothing (148 slew and 1 load misses and 214 buffers on 118 nets in round 1, 25 and 27 on 18 in round 2, none in round 3), slew to 35% under 320 ps; 4,331 and 546 hold buffers; no electrical miss at 320 ps, no overflow; setup +0.4 ps at SS (reset_control partition[3] to a lane[2] clock gate clone's enable, the path of grt-10's +10.2 ps), hold +14.9 ps at FF; port skew 37.1 ps at SS; 57,625 cells; 1,809 s on 8 threads"

@@ -573,3 +573,44 @@ checks passed with their refusals. Flat timing of both netlists passed in every 
 +16.4 ps at SS, hold +20.3 ps at SS and +7.3 ps at FF in func; the partitions' scan group keeps
 +23.3 ps of hold at FF in func at u_vault3), and refused its three faults. `make signoff` ended
 FAIL on the top's sign-off alone.
+
+Release 1.0.1: slew at the end of the global route
+--------------------------------------------------
+
+net6008's miss was made by the global route stage, not by detailed routing. The stage's own
+electrical report for grt-10 (reports/10_grt/electrical.rpt) already listed five pins of that
+net over 320 ps at FF, the worst place6007/A at 322.5 ps; before the stage's repair none of them
+was listed. A fresh global route of grt-10's database in a session of its own gives the same
+placement about 22 fF of wire and at most 183 ps at FF (173 ps at SS), and `global_route` run again on
+route-10's database gives 322.5 ps at FF, route-10's extraction 363.2 ps. The 174 ps that the
+earlier record gave was the fresh route's figure, not the stage's.
+
+The stage repaired in two rounds: electrical repair, setup, hold, legalization, incremental
+route. The second round's hold repair and legalization move cells after its electrical repair,
+and the incremental route then took the moved net's wires down to M2 and M3, whose resistance
+per um in the kit's layer table (46 and 36 ohm) is about twice M4's (20 ohm). Nothing repaired
+electrical after that route, and the stage ended with the five misses in its report.
+
+Across the top (route-10's database, FF, pins whose routed slew exceeds 200 ps, 434 pins), the
+extraction's slew was a median 1.18 times the global route's estimate, 1.36 times at the 90th
+percentile and at most 1.56 times. A repair target of 256 ps (20% under 320) then lets routed
+pins reach 348 ps at the 90th percentile.
+
+Changes (66ded07, flow/tanager_rob/global_route.tcl and settings.tcl):
+
+- the rounds go on, up to four, until a round's electrical repair finds nothing on the previous
+  round's route; a round that finds nothing ends the loop without timing repair;
+- slew is repaired to 35% under the limit (208 ps, which up to 1.53 times keeps inside 320 ps), load
+  stays at 20% (cap_margin).
+
+**grt-12** (optx, from the same tree stage database as grt-11, 1,809 s on 8 threads, run by hand with
+the stage's script): the first
+round's electrical repair found 148 slew and 1 load misses and inserted 214 buffers on 118 nets;
+the second found 25 and inserted 27 on 18; the third found none. Hold repair inserted 4,331 and
+546 buffers (grt-11: 4,329 and 517). The stage ended with no electrical miss at 320 ps and no
+overflow; setup +0.4 ps at SS, hold +14.9 ps at FF, 57,625 cells, port skew 37.1 ps at SS by the
+stage's own measure (its target is 30 ps; sign-off's limit is 58.8 ps). The worst setup path is
+the one of grt-10 (+10.2 ps there) and of the second clean build: reset_control's partition[3]
+reset stage to a lane[2] clock gate clone's enable; the difference is place6203, a BUFx3 that
+grt-10's setup repair had taken to SLVT and grt-12's left at LVT (92.3 against 74.3 ps). Setup
+gained 6.2 ps from global route to routing on route-10 (+10.2 to +16.4 ps).
