@@ -1,6 +1,102 @@
 Clean builds
 ============
 
+Release build at commit 66ded07 (release 1.0.1)
+-----------------------------------------------
+
+``make signoff`` ran once from a fresh clone of commit 66ded07, with the lock folder beside the
+clone, an empty build folder and no HOME, on 8 threads, with the figures recorded::
+
+    git clone /work/main rel101 && cd rel101
+    env -u HOME make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record
+
+It took 3 h 44 min 26 s (13,466 s) and ended ``make signoff: PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Last line
+   * - build-rob_vault
+     - 2,022 s
+     - rob_vault final up to date (rob_vault-final-6)
+   * - build-tanager_rob
+     - 8,867 s
+     - tanager_rob final up to date (tanager_rob-final-11)
+   * - signoff-rob_vault
+     - 371 s
+     - SIGNOFF PASS
+   * - signoff-tanager_rob
+     - 1,982 s
+     - SIGNOFF PASS
+   * - scan-rob_vault
+     - 39 s
+     - PASS 12 chains, 0 failures
+   * - scan-tanager_rob
+     - 172 s
+     - PASS 89 chains, 0 failures
+   * - scan-refusal
+     - 37 s
+     - the scan check refused the moved fabric_clk chain, as it must
+   * - xprop, xprop-refusal
+     - 6 s, 7 s
+     - no control output X after the reset acted; the FIFO count without reset refused
+   * - staging
+     - 78 s
+     - staging highest occupancy 125 beats
+   * - flat-timing
+     - 435 s
+     - every session PASS
+   * - flat-refusal
+     - 70 s
+     - the flat run refused all three, as it must
+   * - targets-rob_vault, targets-tanager_rob
+     - 14 s, 56 s
+     - all targets met; the check refused the wire above the top layer (both) and the wide
+       channel (top)
+
+The partition's stages took 15 s (synthesis) to 830 s (detailed route); global route 288 s,
+ECO 480 s, views 98 s. The top's tree stage took 432 s, its global route 2,959 s, its detailed
+route 4,306 s, its ECO 206 s and its final stage 419 s.
+
+Both levels signed off with every check passing or not applicable:
+
+- **rob_vault** (rob_vault-final-6): SIGNOFF PASS, 29 passed. Setup +29.0 ps at SS, hold +7.9 ps at
+  FF in func and scan_shift, port skew 20.4 ps, clock slew 42.6 ps, IR drop 0.756%, 62.2 mW,
+  26,128 placed cells. The build is release 1.0's partition byte for byte (runs/repeat.rst).
+- **tanager_rob** (tanager_rob-final-11): SIGNOFF PASS, 29 passed. Setup +9.1 ps at SS, from
+  reset_control's partition[3] reset stage to a lane[3] clock gate clone's enable; hold +5.0 ps
+  (5.033 ps) at FF in func and in scan_shift, a shift hop inside response_merge lane[2]; no slew
+  over 320 ps, the worst 312.9 ps at SS at lane[0] input_data[114], driven by u_vault0's
+  out_data[114]; port skew 30.9 ps at SS; clock slew 45.4 ps; IR drop 1.8999% (VDD) and 1.8964%
+  (VSS); 291.3 mW; 57,627 placed cells; DRC clean in 177 of 885 windows; mutants 28 of 30 and 17
+  of 20; coverage 100% of lines and 99.25% of branches.
+- Flat timing of both netlists: setup +9.1 ps at SS, hold +32.2 ps at SS and +5.0 ps at FF in
+  func; every partition port group at least +27.6 ps in setup and +26.6 ps in hold.
+
+The top's global route repaired hold with 4,331 and 546 buffers, its electrical repair found 149,
+25 and then no misses (runs/tanager_rob_closure.rst, Release 1.0.1: slew at the end of the
+global route), and its ECO made one edit, a flavour swap for setup, with no delay cell.
+
+The sign-off runs of the release bars, on the same build folder, each in a run of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Time
+     - Verdict
+   * - ``signoff run signoff/rob_vault.toml -j 6 --release --out build/signoff/rob_vault_release``
+     - 7 min 38 s
+     - SIGNOFF PASS rob_vault: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   * - ``signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --release --out build/signoff/tanager_rob_release``
+     - TOPTIME
+     - TOPVERDICT
+
+The partition's release run started after its sign-off step, while the top was being built; the
+top's after ``make signoff`` had ended, beside ``make handoff``.
+
 Second clean build at commit ebec8ff: FAIL
 ------------------------------------------
 

@@ -123,3 +123,70 @@ carries the time it was written in its library and structure records, and the SP
 from the release build's by design (runs/liberty_views.rst).
 
 The top's comparison is in runs/tanager_rob_closure.rst.
+
+Release 1.0.1 build against the working builds
+----------------------------------------------
+
+The release 1.0.1 build (a clean clone of 66ded07, ``make signoff`` from an empty build folder,
+runs/clean_build.rst) built both levels again. Its partition is byte for byte rep1's (the table
+above; the GDS and SPEF compared without their dates) at every stage from synthesis to the views:
+release 1.0's rob_vault-final-4 layout, rebuilt.
+
+Its top, on those views, against two working builds of the top in other folders (SHA-256, first
+16 hex digits, by ``scripts/build_hash.py``). rep2's stages up to the tree were built by the flow
+of 9418de5 and optx's global route by the stage script of 66ded07 run by hand; neither flow
+differs from 66ded07 in any file that those stages read, but for settings.tcl's slew margin,
+which only the global route reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Release 1.0.1 build
+     - optx (grt-12)
+     - rep2 (grt-10)
+   * - 1_synth.v
+     - c44068b6790b0f48
+     - c44068b6790b0f48
+     - c44068b6790b0f48
+   * - 2_floorplan.odb
+     - 23494f8df7a73dfb
+     - 23494f8df7a73dfb
+     - 23494f8df7a73dfb
+   * - 3_pdn.odb
+     - f4b7d33ae37d2c2c
+     - f4b7d33ae37d2c2c
+     - f4b7d33ae37d2c2c
+   * - 4_tap.odb
+     - f2560bafcfe5df42
+     - f2560bafcfe5df42
+     - f2560bafcfe5df42
+   * - 5_scan.odb
+     - aa9b39e01ee6d12a
+     - aa9b39e01ee6d12a
+     - aa9b39e01ee6d12a
+   * - 6_gpl.odb
+     - a8da86f0f04b74cb
+     - a8da86f0f04b74cb
+     - a8da86f0f04b74cb
+   * - 7_repair.odb
+     - 8d758f16dc9ac0c1
+     - 8d758f16dc9ac0c1
+     - 8d758f16dc9ac0c1
+   * - 8_dpl.odb
+     - b50e5ebd27118c72
+     - b50e5ebd27118c72
+     - b50e5ebd27118c72
+   * - 9_cts.odb
+     - e145764217354270
+     - e145764217354270
+     - e145764217354270
+   * - 10_grt.odb
+     - c4ccb36b166cb6ea
+     - c4ccb36b166cb6ea
+     - 82728382455029b6 (the flow of 9418de5)
+
+The top repeats through global route, three builds from synthesis to the tree stage and two
+through the global route of 66ded07. Detailed routing and the stages after it ran once on the
+flow of 66ded07, in the release build; on earlier flows two routes of one global route
+database had not been compared.

@@ -101,3 +101,8 @@ tanager_rob-eco-10,e52fed2,tanager_rob,13_eco,16.4,0.0,7.3,,0,83316.9,10338.8,"r
 tanager_rob-grt-11,11a7246,tanager_rob,10_grt,17.8,0.0,13.6,0,,83316.9,10342.5,"optx: as grt-10 with the scan inputs timed from 40 ps before the registers' mean and the other core_clk inputs from 20 ps: 5,354 endpoints under 15 ps, 4,329 and 517 hold buffers; setup +17.8 ps at SS, hold +13.6 ps at FF; port skew 28.5 ps at FF; 57,419 cells; 2,281 s on 8 threads; its detailed route was stopped by the system for memory 8 minutes in, while the top's sign-off of eco-10 ran beside it, and was not run again"
 tanager_rob-final-10,e52fed2,tanager_rob,12_final,16.4,0.0,7.3,0,0,83316.9,,"rep2, make signoff on eco-10 (flow of 9418de5 for the global route, e52fed2 for the ECO): SIGNOFF FAIL in electrical alone, slew 9 pins over 320 ps at SS and TT and 11 at FF in both modes, worst response_merge place6007/A 361.3 ps at FF (net6008); slack passed: setup +16.4 ps at SS, hold +7.3 ps at FF in func and scan_shift, as the ECO's second round read; port skew 30.0 ps, clock slew 44.8 ps, IR 1.900%, 291.3 mW, 57,330 placed cells, DRC 0; sign-off 2,059 s; flat timing passed every session (+16.4 ps setup SS, +7.3 ps hold FF); the build step took 4,425 s (ECO 3,950 s, final stage and views; the route was built before)"
 tanager_rob-grt-12,66ded07,tanager_rob,10_grt,0.4,0.0,14.9,0,,83316.9,10372.9,"optx, the stage's script run by hand on grt-11's tree stage database: repair rounds until electrical repair finds nothing (148 slew and 1 load misses and 214 buffers on 118 nets in round 1, 25 and 27 on 18 in round 2, none in round 3), slew to 35% under 320 ps; 4,331 and 546 hold buffers; no electrical miss at 320 ps, no overflow; setup +0.4 ps at SS (reset_control partition[3] to a lane[2] clock gate clone's enable, the path of grt-10's +10.2 ps), hold +14.9 ps at FF; port skew 37.1 ps at SS; 57,625 cells; 1,809 s on 8 threads"
+rob_vault-final-6,66ded07,rob_vault,12_final,29.0,0.0,7.9,0,0,9993.0,3651.4,"release 1.0.1 build (clean clone of 66ded07, make signoff on 8 threads): every stage file identical to rep1's and to rob_vault-final-4's from global route on (scripts/build_hash.py, GDS and SPEF without dates), views identical to rep1's; SIGNOFF PASS in 371 s and SIGNOFF PASS --release (29 passed); setup +29.0 ps at SS, hold +7.9 ps at FF in both modes, port skew 20.4 ps (FF), clock slew 42.6 ps, IR 0.756%, 62.2 mW, 26,128 placed cells; build step 2,022 s"
+tanager_rob-grt-13,66ded07,tanager_rob,10_grt,0.4,0.0,14.9,0,,83316.9,10372.9,"release 1.0.1 build: 10_grt.odb identical to grt-12's (c4ccb36b166cb6ea), and every earlier stage to rep2's and optx's; 2,959 s on 8 threads"
+tanager_rob-route-15,66ded07,tanager_rob,11_route,2.4,0.0,5.0,,0,83316.9,10372.9,"release 1.0.1 build: detailed route of grt-13 in 4,306 s on 8 threads, 0 violations, 0 antenna; own extraction: setup +2.4 ps at SS, hold +5.0 ps at FF (a shift hop in response_merge lane[2]); no pin over 320 ps of slew"
+tanager_rob-eco-11,66ded07,tanager_rob,13_eco,9.1,0.0,5.0,,0,83316.9,10372.9,"release 1.0.1 build: ECO in 206 s, one flavour swap (wire10273, BUFx12f RVT to LVT, for setup), no delay cell and no routed step (no endpoint under 5 ps); setup +9.1 ps at SS, hold +5.0 ps at FF; 2 endpoints under its 8 ps target, 1 pin over its 304 ps slew target (lane[0] input_data[114] D, 312.9 ps, driven by u_vault0 out_data[114])"
+tanager_rob-final-11,66ded07,tanager_rob,12_final,9.1,0.0,5.0,0,0,83316.9,10255.7,"release 1.0.1 build: SIGNOFF PASS (29 passed) in 1,982 s; setup +9.1 ps at SS (reset_control partition[3] reset stage to a lane[3] clock gate clone's ENA), hold +5.0 ps (5.033) at FF in func and scan_shift (lane[2] entries[814] to entries[2060] SI); worst slew 312.9 ps at SS; port skew 30.9 ps (SS), clock slew 45.4 ps, IR 1.8999%, 291.3 mW, 57,627 placed cells, DRC 0 (177 of 885 windows), mutants 28 of 30 and 17 of 20; flat timing passed (setup +9.1 ps SS, hold +32.2 ps SS and +5.0 ps FF in func); build step 8,867 s, make signoff 13,466 s"

@@ -614,3 +614,13 @@ the one of grt-10 (+10.2 ps there) and of the second clean build: reset_control'
 reset stage to a lane[2] clock gate clone's enable; the difference is place6203, a BUFx3 that
 grt-10's setup repair had taken to SLVT and grt-12's left at LVT (92.3 against 74.3 ps). Setup
 gained 6.2 ps from global route to routing on route-10 (+10.2 to +16.4 ps).
+
+**Release 1.0.1 build (tanager_rob-grt-13, route-15, eco-11, final-11).** The clean build of
+66ded07 reproduced grt-12's database exactly. Its detailed route (4,306 s, no violations, no
+antenna miss) read setup +2.4 ps at SS and hold +5.0 ps at FF by the flow's own extraction,
+with no pin over 320 ps of slew; net6008's loads are no longer among the worst. The ECO found no
+hold endpoint under 5 ps, so it took no delay cell and did not route; it swapped one buffer on
+the worst setup path (wire10273, a BUFx12f, from RVT to LVT), which took setup at SS from +2.4
+to +9.1 ps. Sign-off read the same: setup +9.1 ps at SS, hold +5.033 ps at FF in both modes,
+the worst slew 312.9 ps at SS. The top's hold at FF keeps its 5 ps margin by 0.03 ps, on a
+Q-to-SI hop inside response_merge lane[2] that the global route had left at 15 ps or more.
