@@ -747,6 +747,45 @@ On the release 1.0 layouts, with only the views written again, both comparisons 
 setup at SS, and the partition's views were off by up to 53.9 ps at inputs driven through long
 top wires (runs/liberty_views.rst).
 
+Release 1.0.1's hand-off, compared with flat timing of its own build (largest difference at one
+port or pin, model less flat, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Views, port groups
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+     - Verdict
+   * - Partition, every pin group of the four copies
+     - +3.8 / -3.2
+     - +5.2 / -3.8
+     - +4.9 / -5.2
+     - pass
+   * - Top, AHB inputs and outputs (fabric_clk)
+     - +1.7 / +1.6
+     - +1.3 / +1.2
+     - +1.1 / +1.0
+     - pass
+   * - Top, vault, rsp and tag inputs (core_clk)
+     - +8.7 / -7.9
+     - +7.4 / -7.4
+     - +6.0 / -6.1
+     - miss at SS in setup
+   * - Top, vault, response and tag outputs (core_clk)
+     - -8.6 / +9.2
+     - -7.1 / +7.4
+     - -5.9 / +5.6
+     - miss at SS
+
+The top's views miss at SS by up to 1.2 ps, with one offset of about 8 ps in every core_clk
+group, as if the model's clock reached the port registers later than flat timing's. A chip
+timing the quadrant with them sees its core_clk inputs up to 8.7 ps optimistic in setup and its
+outputs up to 9.2 ps optimistic in hold at SS, against 8 ps of hold uncertainty; at TT and FF the
+views hold the tolerance. The cause has not been traced (runs/liberty_views.rst, Release 1.0.1
+build).
+
 36 AHB inputs have no arcs (ahb_hburst, ahb_hprot, ahb_htrans[0] and ahb_hwdata[31:4]), since
 the design does not read them, and flat timing leaves them unconstrained as well. VDD and VSS
 appear in the views as plain input pins.

@@ -171,4 +171,175 @@ every corner and group within 5.9 ps, against the tolerance of 8 ps that doc/int
 derives. ``make liberty-compare-broken`` on the new SS views, whose tables now have a row for
 each clock slew, still refused: the 48 tag outputs moved by -52.6 to -52.5 ps in setup and
 +47.4 to +47.6 ps in hold, and the other 1,273 checks were as they were. The partition's TT corner was not compared here, and the release build's partition
-comparison ran only on SS and FF. The comparisons of the 1.0.1 build are in its own record.
+comparison ran only on SS and FF.
+
+Release 1.0.1 build
+-------------------
+
+``make handoff`` in the release 1.0.1 build (commit 66ded07, rob_vault-final-6 and
+tanager_rob-final-11) wrote the top's views from its final database, one corner a session, and
+ran ``make liberty-compare`` on them and on the partition's views, against flat timing of the
+same build. Each figure is the largest difference at one port or pin, model less flat, in ps; the
+first is the comparison on release 1.0's hand-off (the "before" of the tables above), the second
+the 1.0.1 build's.
+
+.. list-table:: The top's Liberty at the top's ports: release 1.0's hand-off / release 1.0.1's
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - Vault inputs
+     - +2.4 / +8.5
+     - +5.1 / -6.6
+     - +3.8 / +7.1
+     - +0.5 / -6.0
+     - +3.4 / +5.3
+     - -1.7 / -4.8
+   * - Vault outputs
+     - +11.2 / -8.6
+     - -8.5 / +9.2
+     - +4.6 / -7.1
+     - -3.3 / +7.4
+     - +1.9 / -5.3
+     - -1.1 / +5.5
+   * - rsp_ready
+     - -1.9 / +8.5
+     - +4.9 / -7.9
+     - +0.2 / +7.4
+     - +1.4 / -7.1
+     - +1.5 / +5.9
+     - -0.7 / -6.1
+   * - Response outputs
+     - +10.2 / -8.0
+     - -8.0 / +8.3
+     - +5.0 / -7.1
+     - -3.8 / +7.0
+     - +2.0 / -5.9
+     - -1.5 / +5.6
+   * - Tag inputs
+     - -2.1 / +8.7
+     - +5.1 / -7.9
+     - +0.3 / +7.4
+     - +1.3 / -7.4
+     - +1.5 / +6.0
+     - -0.5 / -6.1
+   * - Tag outputs
+     - +10.2 / -8.0
+     - -8.0 / +8.3
+     - +4.9 / -7.1
+     - -3.8 / +7.0
+     - +2.0 / -5.9
+     - -1.5 / +5.6
+   * - AHB inputs
+     - -3.7 / +1.7
+     - +6.2 / -0.3
+     - -1.4 / +1.3
+     - +2.8 / -0.6
+     - -0.3 / +1.1
+     - +1.3 / -0.7
+   * - AHB outputs
+     - +9.4 / -1.0
+     - -7.7 / +1.6
+     - +4.9 / -0.9
+     - -4.1 / +1.2
+     - +2.8 / -0.9
+     - -2.3 / +1.0
+
+.. list-table:: The partition's Liberty at the partition's pins (all four copies): release 1.0's hand-off / release 1.0.1's
+   :header-rows: 1
+
+   * - Pins
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - vault_inputs (812)
+     - +3.6 / +0.8
+     - -1.2 / +0.7
+     - n/a / +0.8
+     - n/a / +0.3
+     - +1.4 / +0.7
+     - -0.5 / -0.3
+   * - vault_outputs (40)
+     - +3.9 / -1.2
+     - -2.9 / +1.5
+     - n/a / -1.0
+     - n/a / +1.2
+     - +1.6 / -0.9
+     - -1.2 / +1.0
+   * - out_bus inputs (4)
+     - +39.2 / +0.7
+     - -26.9 / +1.3
+     - n/a / +0.7
+     - n/a / +0.8
+     - +15.6 / +0.7
+     - -16.9 / +0.3
+   * - out_bus outputs (780)
+     - +7.1 / +3.8
+     - -7.2 / -3.2
+     - n/a / +5.2
+     - n/a / -3.8
+     - +6.4 / +4.9
+     - -7.6 / -5.2
+   * - tag_credit (16)
+     - +43.2 / +0.8
+     - -36.5 / +1.8
+     - n/a / +0.8
+     - n/a / +1.0
+     - +20.4 / +0.8
+     - -23.3 / +0.6
+   * - config inputs (20)
+     - +53.9 / +0.8
+     - -45.3 / +0.9
+     - n/a / +0.7
+     - n/a / +0.5
+     - +31.7 / +0.7
+     - -27.8 / +0.3
+   * - config outputs (12)
+     - +5.8 / +3.2
+     - -6.1 / -2.2
+     - n/a / +2.2
+     - n/a / -2.7
+     - +6.9 / +3.0
+     - -4.9 / -2.8
+   * - reset (4)
+     - +38.6 / +0.8
+     - -33.4 / +0.3
+     - n/a / +0.7
+     - n/a / +0.1
+     - +26.2 / +0.7
+     - -22.5 / -0.2
+   * - scan inputs (56)
+     - +27.0 / +1.2
+     - -19.9 / +0.7
+     - n/a / +1.1
+     - n/a / -0.4
+     - +13.3 / +1.0
+     - -11.1 / -0.4
+   * - scan outputs (48)
+     - +5.8 / +2.0
+     - -5.0 / -1.6
+     - n/a / +2.3
+     - n/a / -1.5
+     - +4.0 / +2.3
+     - -2.9 / -1.2
+
+The partition's views pass at every corner and group, within 5.2 ps (out_bus outputs at TT and
+FF). The top's views **miss at SS**, by up to 1.2 ps over the 8 ps tolerance, in seven groups:
+setup at the vault, rsp_ready and tag inputs (+8.5 to +8.7 ps) and at the vault outputs
+(-8.6 ps), and hold at the vault, response and tag outputs (+8.3 to +9.2 ps). TT (within 7.4 ps)
+and FF (within 6.1 ps) pass. The differences are of one sign across every core_clk group: the
+model's inputs gain setup and lose hold, its outputs lose setup and gain hold, as if the model's
+core_clk reached the port registers about 8 ps later than flat timing's at SS, 7 ps at TT and
+5.5 ps at FF. The fabric_clk (AHB) groups agree within 1.7 ps. On release 1.0's databases the same
+flow's views had agreed within 5.4 ps. The top's layout is new in 1.0.1, and where the 8 ps comes
+from, in the views' clock-slew tables, in the clock port's driver or in the comparison's reference
+latency, has not been traced. The miss stands as an open item of
+the project's own check (signoff/pending, liberty-compare).

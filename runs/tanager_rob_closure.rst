@@ -623,4 +623,5 @@ hold endpoint under 5 ps, so it took no delay cell and did not route; it swapped
 the worst setup path (wire10273, a BUFx12f, from RVT to LVT), which took setup at SS from +2.4
 to +9.1 ps. Sign-off read the same: setup +9.1 ps at SS, hold +5.033 ps at FF in both modes,
 the worst slew 312.9 ps at SS. The top's hold at FF keeps its 5 ps margin by 0.03 ps, on a
-Q-to-SI hop inside response_merge lane[2] that the global route had left at 15 ps or more.
+Q-to-SI hop inside response_merge lane[2]; the global route had left every endpoint at 14.9 ps or
+more at FF.

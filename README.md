@@ -8,138 +8,126 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 
 ![tanager_rob routed: four rob_vault partitions on the bottom edge, the band with the staging macros above](runs/tanager_rob_route.png)
 
-**Release 1.0 is commit 560aa19.** Its layouts were built from a clean clone of that commit, with
-an empty build folder and no HOME, by one `make signoff`, which ended in SIGNOFF PASS at both
-levels with every own check passing (runs/clean_build.rst). `signoff run --release` passes on
-both configurations. The hand-off was then written by `make handoff` in the same clone at commit
-8a27542, because the hand-off recipe of 560aa19 withheld the files when the Liberty comparison
-missed; 8a27542 differs from 560aa19 in that recipe, signoff/pending, the records and the documents, and in no
-flow script, constraint, RTL file or sign-off configuration.
-
-**Release 1.0.1 is in preparation and has no release commit yet.** Release 1.0 did not rebuild: a
-second clean build failed the top's sign-off (below). The flow has been changed since at each
-cause, and each change was judged on its own runs, but no clean build of the changed flow has run
-end to end, so no figure of this README comes from one yet:
+**Release 1.0.1 is commit 66ded07.** Its layouts were built from a clean clone of that commit,
+with the lock folder beside it, an empty build folder and no HOME, by one `make signoff`, which
+ended in SIGNOFF PASS at both levels with every own check passing, in 3 h 44 min
+(runs/clean_build.rst, release build at commit 66ded07). `signoff run --release` passes on both
+configurations at that commit. The hand-off was written by `make handoff` in the same clone at the same commit. Release 1.0
+(commit 560aa19, hand-off at 8a27542) did not rebuild: a second clean build of it failed the
+top's sign-off (runs/clean_build.rst, second clean build at commit ebec8ff). Release 1.0.1 changes
+the flow at each cause found, and no RTL file:
 
 - Both levels' builds repeat. The first difference between clean builds was optimize_mirroring at
-  the end of the clock tree stage, whose result depended on that session's history. It now starts
-  the global route stage in a fresh session. Two partition builds side by side are identical at
-  every stage and equal to rob_vault-final-4, and two top builds were identical through global
-  route (runs/repeat.rst).
-- The top's scan chains are stitched again after the clock tree, in clock order. On one placement
-  the scan-input hold misses before repair fell from 943 to 36 and the tree stage's hold buffers
-  from 3,763 to 562. The global route's repair to 15 ps still inserts 5,145 buffers there, the
-  same in every build of one commit but not few (runs/tanager_rob_closure.rst, Release 1.0.1).
-- scan_en has a planned tree (1,173 buffers, 142.6 ps of slew at SS before routing), built in
-  the top's tree stage.
-- The top's ECO mends hold with the kit's delay cells. A buffer on a short hold path takes the
-  HB cell of its outline where its routed wires still land on the new pins, which moves no wire;
-  only endpoints left under 5 ps lead to edits that the design is routed again for, followed by
-  a second round on that route. On tanager_rob-route-10 it took hold from -2.0 to +7.3 ps at FF
-  with one delay cell in place and five routed again (runs/tanager_rob_closure.rst, Release
-  1.0.1: hold after routing).
-- The global route stage times the data inputs of core_clk from 20 ps before the registers'
-  mean, as it did the scan inputs alone before, and the scan inputs now from 40 ps: the vault
-  inputs into the partitions had lost 18 ps and more of hold between global and detailed routing
-  (-3.3 ps at FF on route-9, at least +6.7 ps on route-10), and the scan inputs up to 37 ps
-  (route-10). The 40 ps has been judged at global route only (grt-11).
-- The timing views are tables over clock slew and data slew. On the release databases the top's
-  and the partition's Liberty now agree with flat timing within 5.9 ps everywhere, against a
-  tolerance of 8 ps derived from the hold uncertainty (runs/liberty_views.rst, doc/integration.rst).
+  the end of the clock tree stage, whose result depended on that session's history; it now starts
+  the global route stage in a fresh session. The release 1.0.1 partition is identical at every
+  stage to a working build's and, from the global route on, to release 1.0's rob_vault-final-4;
+  its top is identical through global route to a working build run beside it (runs/repeat.rst).
+- The top's scan chains are stitched again after the clock tree, in clock order, and scan_en has
+  a planned tree built in the top's tree stage (runs/tanager_rob_closure.rst, Release 1.0.1:
+  chains, test enable and port skew).
+- The top's ECO mends hold with the kit's delay cells: in place of a buffer of the same outline
+  where its routed wires still land on the new pins, and, only for endpoints left under 5 ps,
+  by edits that the design is routed again for. The release build needed neither: its route left
+  no endpoint under 5 ps, and its ECO made one flavour swap for setup.
+- The top's global route times the data inputs of core_clk from 20 ps before the registers'
+  mean, and the scan inputs from 40 ps, since routing moved the registers' clocks against the
+  partitions' and took up to 37 ps of hold from those inputs.
+- The top's global route repeats its repair rounds until electrical repair finds nothing on the
+  last round's route, and repairs slew to 35% under the limit. A round's incremental route had
+  left a 30-load net at 322.5 ps of slew at FF, which routing made 361.3 ps
+  (runs/tanager_rob_closure.rst, Release 1.0.1: slew at the end of the global route).
+- The timing views are tables over clock slew and data slew. In the release build the
+  partition's agree with flat timing within 5.2 ps at every pin group, and the top's within the
+  8 ps tolerance, derived from the hold uncertainty, at TT and FF but not at SS (Open, below;
+  doc/integration.rst, Timing views).
+
+Hand-off files changed from 1.0 (build/release/handoff, compared by SHA-256 with release 1.0's):
+every file of the top but its LEF, since its layout is new (netlist, GDS, SPEF, and the Liberty
+and SDC written from them); the partition's six Liberty files, written as the new clock-slew and
+data-slew tables; and the timing reports. The partition's GDS and SPEF differ from 1.0's only in
+the dates they carry, and its LEF, netlist and SDC, like the top's LEF, are byte for byte 1.0's.
+The top's new views miss the Liberty comparison at SS by up to 1.2 ps (Open, below).
 
 ## Targets and results
 
-Every figure below comes from the release build at commit 560aa19: rob_vault-final-4 and
-tanager_rob-final-6, their `make signoff` steps and their `--release` runs, unless the row names
-another run. runs/runs.csv has every judged run.
+Every figure below comes from the release 1.0.1 build at commit 66ded07: rob_vault-final-6 and
+tanager_rob-final-11, their `make signoff` steps, their `--release` runs and the build's `make
+handoff`, unless the row names another run. runs/runs.csv has every judged run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Head latency, ordered head to port | at most 14 cycles | 11 | sign-off bench, rob_vault-final-4 and tanager_rob-final-6 |
+| Head latency, ordered head to port | at most 14 cycles | 11 | sign-off bench, rob_vault-final-6 and tanager_rob-final-11 |
 | Vault throughput, two vaults at full rate | 108.8 Gb/s | 108.8 | sign-off bench (`+test=workload`), both levels |
 | Port throughput | 217.6 Gb/s | 217.6 | sign-off bench (`+test=workload`), both levels |
 | Vault at full rate beside light traffic | 108.8 Gb/s | 108.8, and with every seed from 1 to 500 | sign-off bench (`+test=tagstall`); seed sweep at cef8c1b (doc/spec.rst, Verification) |
 | Staging fill, rsp_ready held low | all 128 entries usable | highest occupancy 125 beats | `make staging-probe` in the release build |
 | Coverage | 90% of lines and branches | 100% and 100% (rob_vault); 100% and 99.25% (tanager_rob) | sign-off coverage, release build |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 (rob_vault); 28 of 30 and 17 of 20 (tanager_rob) | sign-off mutants, release build |
-| rob_vault setup SS, hold FF | no miss | +29.0 ps; +7.9 ps in func and scan_shift | rob_vault-final-4 |
-| tanager_rob setup SS, hold FF | no miss | +12.8 ps; +7.1 ps in func and scan_shift | tanager_rob-final-6 |
-| Hold margin at FF | 5 ps at both levels (the spread between routes) | +7.9 ps and +7.1 ps | rob_vault-final-4, tanager_rob-final-6 |
-| Flat setup SS, hold SS and FF, func | no miss | +5.2 ps, +11.6 ps, +7.1 ps; partition groups at least +54.8 ps setup and +25.2 ps hold | `make flat-timing` in the release build |
-| Port skew, core_clk | at most 58.8 ps | 20.4 (rob_vault, worst corner FF), 26.2 (tanager_rob, SS) | rob_vault-final-4, tanager_rob-final-6 |
-| Clock slew at registers, TT | at most 60 ps | 42.6 (rob_vault), 44.9 (tanager_rob) | rob_vault-final-4, tanager_rob-final-6 |
-| Static IR drop | 1.0% partition, 2.0% top | 0.76% VDD, 0.67% VSS; 1.8999% VDD, 1.8963% VSS | rob_vault-final-4, tanager_rob-final-6 |
-| Power, workload at TT | | 62.2 mW a partition; 291.1 mW in all | rob_vault-final-4, tanager_rob-final-6 |
-| DRC, LVS | clean | 0 and clean at both levels | rob_vault-final-4 (36 of 120 windows), tanager_rob-final-6 (177 of 885) |
-| Partition outline | die area at most 10,460 um2 | core 141.26 x 70.74 um, die 143.42 x 72.90 um (10,456 um2), frozen | rob_vault-final-4 |
-| Top outline | die area at most 85,300 um2 | core 586.66 x 142.02 um, die 589.25 x 144.72 um (85,276 um2) | tanager_rob-final-6 |
+| rob_vault setup SS, hold FF | no miss | +29.0 ps; +7.9 ps in func and scan_shift | rob_vault-final-6 |
+| tanager_rob setup SS, hold FF | no miss | +9.1 ps; +5.0 ps (5.033) in func and scan_shift | tanager_rob-final-11 |
+| Hold margin at FF | 5 ps at both levels (the spread between routes) | +7.9 ps and +5.0 ps | rob_vault-final-6, tanager_rob-final-11 |
+| Flat setup SS, hold SS and FF, func | no miss | +9.1 ps, +32.2 ps, +5.0 ps; partition groups at least +27.6 ps setup and +26.6 ps hold | `make flat-timing` in the release build |
+| Port skew, core_clk | at most 58.8 ps | 20.4 (rob_vault, worst corner FF), 30.9 (tanager_rob, SS) | rob_vault-final-6, tanager_rob-final-11 |
+| Clock slew at registers, TT | at most 60 ps | 42.6 (rob_vault), 45.4 (tanager_rob) | rob_vault-final-6, tanager_rob-final-11 |
+| Static IR drop | 1.0% partition, 2.0% top | 0.76% VDD, 0.67% VSS; 1.8999% VDD, 1.8964% VSS | rob_vault-final-6, tanager_rob-final-11 |
+| Power, workload at TT | | 62.2 mW a partition; 291.3 mW in all | rob_vault-final-6, tanager_rob-final-11 |
+| DRC, LVS | clean | 0 and clean at both levels | rob_vault-final-6 (36 of 120 windows), tanager_rob-final-11 (177 of 885) |
+| Partition outline | die area at most 10,460 um2 | core 141.26 x 70.74 um, die 143.42 x 72.90 um (10,456 um2), frozen | rob_vault-final-6 |
+| Top outline | die area at most 85,300 um2 | core 586.66 x 142.02 um, die 589.25 x 144.72 um (85,276 um2) | tanager_rob-final-11 |
 | Channels between partitions | at most 10 um | 4.32 um | `make check-targets-top`, release build |
-| Partition size | about 20,000 cells | 21,835 without buffers and ties, 24,345 in all; 26,128 placed | rob_vault synthesis and final-4 |
-| Top size | planned 45,000 cells, ceiling 67,500 | 41,738 without buffers and ties, 44,302 in all; 60,897 placed | tanager_rob synthesis and final-6 |
-| SLVT share | at most 25% of cells | 0.1% of 26,126 (rob_vault), 0.0% of 60,895 (tanager_rob) | both targets checks, release build |
-| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top: 48 in the partitions, 40 of 407 to 408 on core_clk, 1 of 154 on fabric_clk; every chain flushed | `make scan-sim-rob_vault`, `make scan-sim-tanager_rob`, release build |
+| Partition size | about 20,000 cells | 21,835 without buffers and ties, 24,345 in all; 26,128 placed | rob_vault synthesis and final-6 |
+| Top size | planned 45,000 cells, ceiling 67,500 | 41,738 without buffers and ties, 44,302 in all; 57,627 placed | tanager_rob synthesis and final-11 |
+| SLVT share | at most 25% of cells | 0.1% of 26,126 (rob_vault), 0.1% of 57,625 (tanager_rob) | both targets checks, release build |
+| Scan chains | under 500 flops, one clock | 12 of 320 to 321 (rob_vault); 89 at the top: 48 in the partitions, 40 of 407 to 408 on core_clk, 1 of 154 on fabric_clk; every chain flushed | scan steps of `make signoff`, release build |
 | Routing layers | M2 to M6 partition, M2 to M7 top, M8 and M9 power | met | both targets checks, release build |
-| Slew | at most 320 ps | 0 pins over; worst 288 ps (rob_vault), 308 ps (tanager_rob, a response_merge gate at FF) | rob_vault-final-4, tanager_rob-final-6 |
-| Top Liberty against flat timing | within 10 ps at every port group (8 ps since) | every input, every hold check and TT and FF within it; output setup at SS up to 11.2 ps optimistic, a listed miss | `make liberty-compare` in the release build's `make handoff` |
-| Views against flat timing, views written again at 04ea02d | within 8 ps at every port and partition pin group | within 5.4 ps at the top's ports (SS, TT, FF) and 5.9 ps at the partition pins (SS, FF) | runs/liberty_views.rst, on the release build's databases |
+| Slew | at most 320 ps | 0 pins over; worst 288 ps (rob_vault, SS), 313 ps (tanager_rob, SS, a response_merge input register behind u_vault0's out_data[114]) | rob_vault-final-6, tanager_rob-final-11 |
+| Views against flat timing | within 8 ps at every port and partition pin group | partition within 5.2 ps at every pin group and corner; top within 7.4 ps at TT and 6.1 ps at FF, and up to 9.2 ps at SS in seven core_clk port groups, a listed miss | `make liberty-compare` in the release build's `make handoff` |
 | Sign-off | SIGNOFF PASS on both levels | PASS at both levels from one clean build; `--release` passes on both | release build, runs/clean_build.rst |
 
 ## What is closed and what is open
 
 Closed:
 
-- **SIGNOFF PASS at both levels from one clean build.** `make signoff` from a clean clone of
-  560aa19 rebuilt both levels to GDS, ECO included, signed each off in both modes, and passed
-  every own check: scan shift through all 12 and 89 chains and its refusal, the four-state reset
-  run and its refusal, the staging probe, flat timing and its refusal, and both targets checks with
-  their refusals. `signoff run --release` passes on both configurations: the partition's at
-  560aa19 and at 8a27542, the top's at 560aa19 (runs/clean_build.rst).
+- **SIGNOFF PASS at both levels from one clean build of release 1.0.1.** `make signoff` from a
+  clean clone of 66ded07 rebuilt both levels to GDS, ECO included, signed each off in both modes,
+  and passed every own check: scan shift through all 12 and 89 chains and its refusal, the
+  four-state reset run and its refusal, the staging probe, flat timing and its refusal, and both
+  targets checks with their refusals (runs/clean_build.rst).
+- **The build repeats.** The partition came out identical to a working build's at every stage and
+  to release 1.0's from the global route on; the top identical to a working build's through
+  global route (runs/repeat.rst).
 - **The one rebudget.** The partition's port budgets were derived once from flat timing
-  (doc/budget.rst, the port budget record). Flat timing of the release build is positive at every partition port
-  group, in setup and hold, at SS and FF, in both modes, at all four copies.
-- **Closure at the causes.** Slew and load are repaired with a margin at the global route and hold
-  to 15 ps there; the ECO stage finds the last misses by query on the routed database and mends
-  them by threshold flavour (6 swaps in the release build, against 414 plan edits in
-  tanager_rob-final-4). Hold keeps more than 5 ps at FF at both levels in the release build
-  (runs/tanager_rob_closure.rst).
+  (doc/budget.rst, the port budget record). Flat timing of the release build is positive at every
+  partition port group, in setup and hold, at SS and FF, in both modes, at all four copies.
+- **Closure at the causes.** Slew and load are repaired with a margin at the global route, until
+  a round finds nothing, and hold to 15 ps there; the ECO finds the last misses by query on the
+  routed database and mends them by flavour and by delay cells (runs/tanager_rob_closure.rst).
 - **Staging** fills all 128 entries with the header FIFO at 32 headers (runs/header_fifo.rst).
 - **Hand-off.** `make handoff` writes both levels' GDS, LEF, Liberty at SS, TT and FF with their
   early libraries, netlists, SPEF and standalone SDC, with the budget record, the flat timing
-  reports and the Liberty comparison (doc/integration.rst, Hand-off files). The views' check arcs
-  now carry the derates and an early library gives the outputs' earliest arrivals, so the top's
-  Liberty agrees with flat timing within 6.2 ps at every input and within 8.5 ps in every hold
-  check, where it had missed by up to 48.7 and 160 ps (doc/integration.rst, Timing views).
+  reports and the Liberty comparisons (doc/integration.rst, Hand-off files).
 
 Open:
 
-- **Release 1.0 does not rebuild.** A second clean build of the same flow, from a clean clone of
-  ebec8ff with the lock folder beside it, ended `make signoff: FAIL`: the partition came out as
-  rob_vault-final-3 rather than the release's final-4 (it differs from the clock tree stage on),
-  and the top built on it failed sign-off in slack (hold -4.0 ps at FF in both modes, at
-  u_vault0's scan input) and electrical (17 pins up to 332.3 ps of slew at FF on the test
-  enable's tree), after 5,859 and 1,034 hold buffers at its global route against the release's
-  157 and 720 (runs/clean_build.rst, second clean build). The figures below and the closed items
-  above hold for the release build only.
-- No sign-off check is open on the release build. Its hand-off views missed the Liberty comparison
-  by up to 11.2 ps at output setup at SS. The views written by the current flow pass it on the
-  same databases, so signoff/pending is empty.
-- **The changed flow's top fails sign-off in slew.** The first top of the changed flow taken
-  through sign-off (tanager_rob-final-10, from route-10 and eco-10 in a working build folder, not
-  a clean build) ended SIGNOFF FAIL in electrical alone: 11 pins at FF over the 320 ps slew
-  limit, up to 361.3 ps, all on response_merge's net6008 (a BUFx10 over 30 loads in 43 by
-  12 um). Every slack item passed, hold at +7.3 ps at FF in both modes. The global route had
-  estimated that net at 174 ps; routed, it has 29.2 fF and 8.8 kohm of segments, and it was over
-  the limit in route-10 before the ECO. The ECO swaps slew drivers by flavour only. The cause is
-  at the buffering of long nets before routing and is not yet fixed (runs/tanager_rob_closure.rst).
-- The ECO's routed step routes the whole design again (66 minutes on eco-10), since routing the
-  changed nets alone stopped on pins without access at this top. A build whose first route
-  leaves hold endpoints under 5 ps that no delay cell in place mends takes that much longer.
-- No clean build of the changed flow has run: the release 1.0.1 build, its hand-off and its
-  `--release` runs are still to come.
+- **The top's views miss the Liberty comparison at SS.** In the release 1.0.1 build, `make
+  liberty-compare` passes every partition pin group at every corner (within 5.2 ps) and the top's
+  ports at TT and FF, but at SS seven core_clk port groups of the top differ from flat timing by
+  8.3 to 9.2 ps against the 8 ps tolerance: one offset of about 8 ps in every core_clk group (5.5 ps
+  at FF), as if the model's clock reached the port registers later than flat timing's. The
+  AHB groups agree within 1.7 ps. The cause has not been traced; the miss stands in
+  signoff/pending under the own check's key (runs/liberty_views.rst, Release 1.0.1 build).
+- The top's margins are thin: hold at FF is +5.033 ps against the 5 ps margin (a Q-to-SI hop
+  inside response_merge lane[2]), and setup at SS +9.1 ps (the reset path into the clock gate
+  copies). Another route of the same flow could fall under the margin there; the ECO would then
+  mend it with delay cells and a second route (about an hour more), which has run on a working
+  build (eco-10) but not in a clean build.
+- The ECO mends no slew miss: it swaps drivers by flavour and buffers no net, so a miss that the
+  global route's margin does not prevent would fail sign-off. The worst routed slew is 312.9 ps
+  at SS, on a partition output's wire into response_merge.
 
 ## Known weaknesses
 
-- The static IR drop at the top is 1.8999% against the 2.0% limit (tanager_rob-final-6), set by
+- The static IR drop at the top is 1.8999% against the 2.0% limit (tanager_rob-final-11), set by
   the bump columns' distance from the partitions' centres (doc/spec.rst, Power).
 - The top's band holds its cells at about 27% of its free area (10,444 um2 of cells in the
   64.8 um band and the port strip, less the staging macros; tanager_rob-final-6). The band was
@@ -149,11 +137,8 @@ Open:
   timing (doc/integration.rst, Estimates).
 - The SRAM macros have a typical view only, which every corner shares with twice the usual derate;
   every timing and power figure that passes through them is an estimate.
-- Setup at SS keeps +12.8 ps at the top (+5.2 ps flat) on the path from rsp_ready into
-  response_merge's header read pointer, and the worst slew is 308 ps against 320 ps at FF, on
-  one SLVT BUFx5's net in response_merge.
-- The partition did not repeat byte for byte between clean builds (rob_vault-final-3 and -4 differ
-  from the clock tree stage on by up to 2 ps of slack), so a rebuild's figures move a little.
+- The top's global route inserts over 4,800 hold buffers (4,331 and 546 in the release build),
+  most on scan shift paths; their count is the same in every build of one commit.
 - DRC is sampled (177 of the top's 885 windows), the kit has no LVS deck (sign-off traces metal to
   pins), scan capture is timed but not simulated, and no test patterns exist
   (doc/integration.rst, Checks not run).
@@ -186,7 +171,9 @@ and early sign-off of the placed partition and the top's synthesized netlist, in
 by side on 12 threads (about 8 minutes). Each step's log is in build/ci/logs/. It prints
 `check: N passed, N failed`.
 
-To rebuild the release from a clean clone (about 5 h 30 min on 8 threads and 47 GB of memory):
+To rebuild the release from a clean clone, with the lock folder beside it (in the release build,
+`make signoff` took 3 h 44 min on 8 threads and its top's detailed route 34.5 GB of memory; a
+build whose ECO routes again takes about an hour more):
 
     make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record
     make handoff NUM_THREADS=8
