@@ -91,11 +91,22 @@ The sign-off runs of the release bars, on the same build folder, each in a run o
      - 7 min 38 s
      - SIGNOFF PASS rob_vault: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    * - ``signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --release --out build/signoff/tanager_rob_release``
-     - TOPTIME
-     - TOPVERDICT
+     - 34 min 17 s
+     - SIGNOFF PASS tanager_rob: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The partition's release run started after its sign-off step, while the top was being built; the
 top's after ``make signoff`` had ended, beside ``make handoff``.
+
+``make handoff NUM_THREADS=8`` in the same clone, at the same commit, wrote the hand-off of 33
+files in 28 min 46 s; the top's views had been written beforehand in the same clone by the
+target that ``make handoff`` calls (``make build/release/tanager_rob_views/views.stamp``), while
+the top was being signed off, and were current. Its Liberty comparison missed at SS in seven of the
+top's core_clk port groups, by up to 9.2 ps against 8 ps, and passed at TT, FF and at every
+partition pin group (runs/liberty_views.rst, Release 1.0.1 build). ``make
+liberty-compare-broken`` on the same views, run afterwards, refused as it must: the 48 tag
+outputs moved by -52.6 to -52.5 ps in setup and +47.4 to +47.5 ps in hold, the other 1,273
+checks were as they were, and its verdict listed 8 misses, the 7 of the comparison and the tag
+outputs' setup.
 
 Second clean build at commit ebec8ff: FAIL
 ------------------------------------------

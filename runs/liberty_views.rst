@@ -343,3 +343,7 @@ flow's views had agreed within 5.4 ps. The top's layout is new in 1.0.1, and whe
 from, in the views' clock-slew tables, in the clock port's driver or in the comparison's reference
 latency, has not been traced. The miss stands as an open item of
 the project's own check (signoff/pending, liberty-compare).
+
+``make liberty-compare-broken`` on these views still refused: the 48 tag outputs moved by -52.6
+to -52.5 ps in setup and +47.4 to +47.5 ps in hold, and the other 1,273 checks were as they were
+(its verdict lists the seven misses above as well).
