@@ -126,14 +126,22 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $partition_pins] != 4} { fail "expected four partition clock pins, found [dict size $partition_pins]" }
 
+# PORT BUFFER
+# The port drives one buffer right under its pin and nothing else, so that a driver outside sees
+# the net's whole capacitance, as a Liberty view's pin capacitance assumes. With the port's net
+# running 65 um down to the trunk's root, its resistance hid part of its 12.9 fF from the
+# driver: flat timing clocked the registers 8.3 ps earlier at SS than the top's views did, whose
+# pin takes the capacitance as one load.
+set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
+set port_y [expr {double([$port_box yMin]) / $dbu - 1.0}]
+set trunk_cells {}
+set port_net [clock_buffer clock_port_buffer $trunk_buffer $clock_net $port_x $port_y]
+
 # REGISTER FEED
 # The registers and clock gates move to a net of their own behind one buffer at the port, which
 # the tree builder takes as its root. The delay that matches the trunk goes in ahead of it.
-set port_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
-set port_x [expr {double([$port_box xMin] + [$port_box xMax]) / 2 / $dbu}]
-set port_y [expr {double([$port_box yMin]) / $dbu - 2.0}]
-set trunk_cells {}
-set register_net [clock_buffer clock_register_feed $clock_root_buffer $clock_net $port_x $port_y]
+set register_net [clock_buffer clock_register_feed $clock_root_buffer $port_net $port_x [expr {$port_y - 1.0}]]
 foreach iterm [sinks_of $clock_net] {
     if {[$iterm getInst] in $trunk_cells} continue
     $iterm disconnect
@@ -177,7 +185,7 @@ dict for {name iterm} $partition_pins {
     lappend targets [list $name $iterm [expr {[lindex [location $iterm] 0] / double($dbu)}]]
 }
 set targets [lsort -real -index 2 $targets]
-set trunk_root [clock_buffer clock_trunk_root $trunk_buffer $clock_net $port_x $trunk_y]
+set trunk_root [clock_buffer clock_trunk_root $trunk_buffer $port_net $port_x $trunk_y]
 grow $trunk_root $port_x $targets
 puts "trunk of [llength $trunk_cells] buffers, feed included"
 detailed_placement
