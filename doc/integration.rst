@@ -236,9 +236,11 @@ Clocks
      - 10 ns
      - 75 / 8 ps
 
-The clocks are asynchronous to each other, and no phase relation between them is needed. A trunk
-of BUFx16f cells in the band's lowest row takes core_clk from its pin to the four partition clock
-pins, and the tree builder makes the top's register tree below a feed buffer at the pin. Delay
+The clocks are asynchronous to each other, and no phase relation between them is needed. The
+core_clk pin drives one BUFx16f right under it and nothing else, so that the pin's capacitance in
+the views is all that a driver sees (Timing views). From that buffer, a trunk of BUFx16f cells in
+the band's lowest row takes core_clk to the four partition clock pins, and the tree builder makes
+the top's register tree below a feed buffer beside the pin. Delay
 cells on the feed and the trunk put the partitions' registers on the top registers' mean
 arrival (the run record tanager_rob clock tree, Trunk).
 

@@ -347,3 +347,62 @@ the project's own check (signoff/pending, liberty-compare).
 ``make liberty-compare-broken`` on these views still refused: the 48 tag outputs moved by -52.6
 to -52.5 ps in setup and +47.4 to +47.5 ps in hold, and the other 1,273 checks were as they were
 (its verdict lists the seven misses above as well).
+
+The core_clk offset: cause and fix
+----------------------------------
+
+The four worst ports of the release 1.0.1 build's SS comparison were traced through both
+sessions with ``report_checks -format full_clock_expanded``: the flat session as ``make
+liberty-compare`` loads it, and the model session on the hand-off's SS libraries, both from that
+build's files (commit 66ded07). Slack in ps:
+
+.. list-table:: Release 1.0.1 build, SS, model less flat
+   :header-rows: 1
+
+   * - Port and check
+     - Flat
+     - Model
+     - Difference
+   * - vault3_cpl_data[17] setup (captured in u_vault3)
+     - 364.06
+     - 372.60
+     - +8.5
+   * - vault3_alloc_slot[3] hold (launched in u_vault3)
+     - 201.06
+     - 210.27
+     - +9.2
+   * - rsp_ready setup (captured in response_merge)
+     - 25.93
+     - 34.43
+     - +8.5
+   * - rsp_data[97] hold (launched in the top)
+     - 144.49
+     - 152.79
+     - +8.3
+
+Every difference sat in the delay of the SDC's BUFx4 driver at the core_clk port, the first step
+of each clock path:
+
+- Flat timing drives the routed port net. That net ran 65.5 um from the pin at the top edge down
+  to the trunk's root buffer, with the register feed's first delay cell 2 um from the pin. The
+  driver's step read 14.91 ps early and 17.18 ps late on paths through the delay cell beside the
+  pin, at 59.0 and 62.1 ps of slew. On paths through the trunk's root it read 31.14 and 36.29 ps
+  (79.9 and 84.5 ps of slew at the root), since the wire's 16 ps come in that step.
+- The model session drives the view's core_clk pin, whose capacitance is one lumped load of
+  12.86 fF, the port net's total. The driver's step read 23.17 ps early and 25.61 ps late, at
+  55.2 ps of slew. The wire to the trunk's root is inside the view's arcs, which the view writer
+  measures from an ideal edge at the pin.
+
+The model therefore clocked every core_clk register 8.26 ps (early) and 8.43 ps (late) after flat
+timing at SS. The wire's resistance hides its far end from the driver, which in flat timing sees
+less than the 12.86 fF that the view's pin presents. The smaller offsets at TT (7 ps) and FF (5.5
+ps) fit the same step, whose delays fall with the corner, but were not traced. The partition's
+views agree at the partition's pins, where the trunk's last buffer stands right above each clock
+pin. fabric_clk's port drives one buffer over about 46 um of wire. Its groups agreed within 1.7 ps,
+and its net was left as it was; its capacitance was not read.
+
+A Liberty pin carries one capacitance, so the error cannot be written into the view without
+choosing the driver that a chip will use. The fix is in the layout (commit 99d7c59,
+flow/tanager_rob/cts.tcl, PORT BUFFER): the core_clk port drives one BUFx16f right under its pin
+and nothing else, and that buffer feeds the register feed and the trunk's root. The port's net is
+then 1 um of wire and one buffer's input, which any driver sees whole.

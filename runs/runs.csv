@@ -106,3 +106,5 @@ tanager_rob-grt-13,66ded07,tanager_rob,10_grt,0.4,0.0,14.9,0,,83316.9,10372.9,"r
 tanager_rob-route-15,66ded07,tanager_rob,11_route,2.4,0.0,5.0,,0,83316.9,10372.9,"release 1.0.1 build: detailed route of grt-13 in 4,306 s on 8 threads, 0 violations, 0 antenna; own extraction: setup +2.4 ps at SS, hold +5.0 ps at FF (a shift hop in response_merge lane[2]); no pin over 320 ps of slew"
 tanager_rob-eco-11,66ded07,tanager_rob,13_eco,9.1,0.0,5.0,,0,83316.9,10372.9,"release 1.0.1 build: ECO in 206 s, one flavour swap (wire10273, BUFx12f RVT to LVT, for setup), no delay cell and no routed step (no endpoint under 5 ps); setup +9.1 ps at SS, hold +5.0 ps at FF; 2 endpoints under its 8 ps target, 1 pin over its 304 ps slew target (lane[0] input_data[114] D, 312.9 ps, driven by u_vault0 out_data[114])"
 tanager_rob-final-11,66ded07,tanager_rob,12_final,9.1,0.0,5.0,0,0,83316.9,10255.7,"release 1.0.1 build: SIGNOFF PASS (29 passed) in 1,982 s; setup +9.1 ps at SS (reset_control partition[3] reset stage to a lane[3] clock gate clone's ENA), hold +5.0 ps (5.033) at FF in func and scan_shift (lane[2] entries[814] to entries[2060] SI); worst slew 312.9 ps at SS; port skew 30.9 ps (SS), clock slew 45.4 ps, IR 1.8999%, 291.3 mW, 57,627 placed cells, DRC 0 (177 of 885 windows), mutants 28 of 30 and 17 of 20; flat timing passed (setup +9.1 ps SS, hold +32.2 ps SS and +5.0 ps FF in func); build step 8,867 s, make signoff 13,466 s"
+tanager_rob-cts-13,99d7c59,tanager_rob,9_cts,21.2,0.0,6.0,,,83316.9,9864.3,"ptb: the tree stage with core_clk's port buffer, run on the release 1.0.1 build's 8_dpl (identical up to there): trunk of 11 BUFx16f with the port buffer, 1 delay cell ahead of the feed (2 before); core_clk mean 391.7 ps at SS (410.9 before); partition registers -0.7, +12.7 and +19.9 ps from the top's mean at SS, TT and FF (-12.6, +5.2, +15.9 before); port skew 27.1 ps; 50,951 cells; 447 s on 8 threads"
+tanager_rob-grt-14,99d7c59,tanager_rob,10_grt,4.4,0.0,15.0,0,,83316.9,10471.1,"ptb: global route of cts-13: 5,565, 439 and 4 hold buffers in three repair rounds (4,331 and 546 on grt-13), electrical repair found 163, 45, 1 and then 0; setup +4.4 ps at SS, hold +15.0 ps at FF; port skew 33.0 ps at FF; 58,912 cells; 2,934 s on 8 threads beside the release build's partition and top stages"

@@ -38,6 +38,49 @@ with the corner than the partition's own tree does. So one tree cannot meet both
 the balancing stops where the worse of SS and FF is smallest. Both stay inside the 30 ps that
 the partition's vault budget allows.
 
+Port buffer
+-----------
+
+Until release 1.0.1 the core_clk port drove the trunk's root, 65.5 um down at the band's lowest
+row, and the register feed's first delay cell beside the pin, on one net of 12.86 fF. The
+wire's resistance hid part of that load from the port's driver, which a Liberty view cannot
+show, and the top's views clocked every core_clk register about 8 ps after flat timing at SS
+(runs/liberty_views.rst, The core_clk offset). Since commit 99d7c59 the port drives one BUFx16f
+right under its pin and nothing else, and that buffer drives the register feed and the trunk's
+root. tanager_rob-cts-13 is the tree stage of that commit run on the release 1.0.1 build's
+placement (identical to it up to 8_dpl), against that build's own tree stage (placement
+estimate, clock wires at M5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 build
+     - tanager_rob-cts-13
+   * - Trunk buffers, feed included
+     - 10
+     - 11
+   * - Delay cells ahead of the feed
+     - 2
+     - 1
+   * - core_clk mean arrival, SS / TT / FF (ps)
+     - 410.9 / 295.3 / 230.5
+     - 391.7 / 285.6 / 226.1
+   * - Partition registers against the top's mean, SS / TT / FF (ps)
+     - -12.6 / +5.2 / +15.9
+     - -0.7 / +12.7 / +19.9
+   * - core_clk port skew, SS / TT / FF (ps)
+     - 27.1 / 17.2 / 19.9
+     - 27.1 / 17.2 / 19.9
+   * - Worst setup at SS, worst hold at SS / FF (ps)
+     - +19.7, +12.7 / +6.0
+     - +21.2, +16.7 / +6.0
+
+The partitions now sit closer to the top at SS and 4 ps later at FF, inside the 30 ps that the
+vault budget allows. Its global route, tanager_rob-grt-14, inserted 5,565, 439 and 4 hold
+buffers in three rounds (4,331 and 546 on the release 1.0.1 build) and ended with setup +4.4 ps
+at SS, hold +15.0 ps at FF and no electrical miss.
+
 Gated and ungated registers
 ---------------------------
 
