@@ -4,8 +4,10 @@ Interface of tanager-rob
 tanager_rob has four vault ports on its bottom edge, one response port, four tag return ports
 and an AHB-Lite register port on its top edge. Every core-domain port is synchronous to the
 rising edge of ``core_clk``. The AHB-Lite port is synchronous to ``fabric_clk``. The two clocks
-are asynchronous to each other. A signal named in this document is active high unless its name
-ends in ``_n``.
+are asynchronous to each other. The core_clk period must be at most twice the fabric_clk
+period, so that an allocation sampled at any core_clk edge after a STATUS read has returned
+CONFIG_DONE 1 takes its mode from the new CONTROL. A signal named in this document is active
+high unless its name ends in ``_n``.
 
 N is a vault number and L a source link number, both 0 to 3.
 
@@ -102,7 +104,9 @@ Vault port N (bottom edge)
    * - vaultN_credit
      - out
      - 1
-     - One slot was freed; the controller regains one slot credit
+     - One slot was freed, and the controller regains one slot credit. It can spend the credit
+       from the next cycle on. An allocation in the pulse cycle that finds no other free slot
+       is dropped and counted in ERRORS
    * - vaultN_credit_link
      - out
      - 2
@@ -314,10 +318,12 @@ Retirement and credits
 ----------------------
 
 A complete slot retires in request order among the slots of its link that were allocated
-ordered, and at any time otherwise. An unordered slot may retire ahead of an older ordered
-slot of the same link, and a slot allocated ordered keeps its place after CONTROL changes the
-link to unordered. Responses of different links, and of different vaults, may leave the port
-in any order.
+ordered. Complete unordered slots are taken by a pick that rotates over the partition's 64
+slots. While its link holds a tag credit, a complete unordered slot retires within one turn of
+that pick, so at most 63 other unordered slots of its vault retire ahead of it. An unordered
+slot may retire ahead of an older ordered slot of the same link, and a slot allocated ordered
+keeps its place after CONTROL changes the link to unordered. Responses of different links, and
+of different vaults, may leave the port in any order.
 
 Each partition holds sixteen tag credits for each link. A slot retires only while its
 partition holds a tag credit of the slot's link, and takes one. The credit comes back when the
@@ -355,8 +361,11 @@ response's header on every beat, rsp_first marks the first beat and rsp_last the
 rsp_valid is high and rsp_ready low, every rsp_* output holds its value.
 
 The response port carries at most one beat per cycle (217.6 Gb/s). Each vault sustains one
-flit in and one flit out per cycle (108.8 Gb/s) while the port has room, so two vaults at full
-rate fill the port.
+flit in and one flit out per cycle (108.8 Gb/s), so two vaults at full rate fill the port. A
+vault at full rate keeps 108.8 Gb/s while the other vaults' responses take at most 36% of the
+port over any 500 cycles (run record Vault at full rate beside 128-byte bursts). Nearer the
+port's capacity a vault at full rate shares the port with the others and can fall below that
+rate, while the port takes a beat in nearly every cycle.
 
 The uncontended latency from the cycle in which the completion flit that finishes an ordered
 head is on the vault pins to the cycle in which the response's first beat is on rsp_valid is
@@ -423,12 +432,14 @@ addresses are supported.
      - 0x524F4231
      - Fixed identification value
 
-The core-domain counters are copied to the fabric domain continuously. A read returns a
-value that includes every event on the partitions' status outputs that occurred at least 10
-fabric_clk cycles plus 7 core_clk cycles (33.2 ns at the nominal clocks) before the end of its
-data phase, or 13 fabric_clk plus 9 core_clk cycles (43.1 ns) when every synchronizer on the
-way resolves one cycle late. CORE_ACTIVE rises only once a copy taken after the last reset of
-either domain has arrived, so a counter read never returns a value from before a reset.
+The core-domain counters are copied to the fabric domain continuously. A read includes every
+dropped flit and allocation error whose cycle on the vault pins ended, and every slot whose
+vaultN_credit pulse ended, at least 11 fabric_clk plus 9 core_clk cycles (38.1 ns at the
+nominal clocks) before the end of its data phase. When every synchronizer on the way resolves
+one cycle late, this is 14 fabric_clk plus 11 core_clk cycles (47.9 ns). A slot is counted
+when it retires, which is before its vaultN_credit pulse. CORE_ACTIVE rises only once a copy
+taken after the last reset of either domain has arrived, so a counter read never returns a
+value from before a reset.
 
 .. list-table:: Register access cases
    :header-rows: 1
@@ -440,11 +451,11 @@ either domain has arrived, so a counter read never returns a value from before a
    * - Write to a read-only register
      - OKAY, the write is ignored
    * - Address 0x018 and above, or not a multiple of 4
-     - ERROR (two cycles)
+     - ERROR (two cycles), without effect
    * - ahb_hsize other than 2
-     - ERROR (two cycles)
-   * - Access to RETIRED, DROPPED or ERRORS while CORE_ACTIVE is 0
-     - ERROR (two cycles)
+     - ERROR (two cycles), without effect
+   * - Read or write of RETIRED, DROPPED or ERRORS while CORE_ACTIVE is 0
+     - ERROR (two cycles), without effect
    * - IDLE or BUSY transfer
      - OKAY with no wait state
    * - Address phase during fabric reset
@@ -457,7 +468,8 @@ either domain has arrived, so a counter read never returns a value from before a
        completes as usual
 
 A write to CONTROL takes effect in the core domain a few cycles later, when STATUS.CONFIG_DONE
-rises again. Slots that were allocated before that keep their mode.
+rises again. Slots that were allocated before that keep their mode. A write of the value that
+CONTROL already holds starts no transfer and does not lower CONFIG_DONE.
 
 Resets
 ------
@@ -468,13 +480,18 @@ queues and the core halves of the domain crossings. It reaches the partitions th
 pipeline, so the ports follow it a few cycles late. Counting the first rising edge of core_clk
 after core_rst_n falls as edge 1, vaultN_ready, rsp_valid and tagL_valid are low from edge 3
 on, vaultN_credit does not pulse from edge 3 on, and allocations and completions are ignored
-from then until vaultN_ready rises again. After it rises,
-the current CONTROL value is sent to the core again, and vaultN_ready rises only once the core
-has taken it. CONTROL keeps its value through a core reset.
+from then until vaultN_ready rises again. STATUS.CORE_ACTIVE reads 0, and accesses to
+RETIRED, DROPPED and ERRORS get ERROR, from the transfer whose address phase ends at the third
+fabric_clk edge after edge 2, or one edge later when the synchronizer resolves late.
+STATUS.CONFIG_DONE reads 0 from one fabric_clk cycle after that until the core has taken
+CONTROL after the reset. After core_rst_n rises, the current CONTROL value is sent to the
+core again, and vaultN_ready rises only once the core has taken it. CONTROL keeps its value
+through a core reset.
 
-fabric_rst_n clears CONTROL and the AHB-Lite slave. The core then takes the reset CONTROL value
-(all links unordered) as a new configuration; slots keep the mode that they were allocated
-with, and traffic continues. vaultN_ready stays high.
+fabric_rst_n clears CONTROL and the AHB-Lite slave. The counters keep their counts, and
+RETIRED, DROPPED and ERRORS read them in full once CORE_ACTIVE is 1 again. The core then takes
+the reset CONTROL value (all links unordered) as a new configuration; slots keep the mode that
+they were allocated with, and traffic continues. vaultN_ready stays high.
 
 Reset lengths
 ~~~~~~~~~~~~~

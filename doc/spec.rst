@@ -115,13 +115,18 @@ Sizing parameters
        beat taken at once is back in the count seven cycles after its first flit was read, so
        a stream holds six credits. The other ten let the lane fall five beats behind while the
        arbiter's holds serve other partitions. A streaming lane then takes consecutive grants
-       until it has caught up (Top pipeline), so the ten are not spent by successive holds
+       until it has caught up (Top pipeline), so the ten are not spent by successive holds.
+       With sixteen tag credits they keep a vault at full rate while the other vaults'
+       responses take at most 36% of the port over any 500 cycles (the readout run in Tag
+       credit loop)
    * - TAG_CREDITS
      - 16 per link and partition
      - A vault at full rate on one link of 64-byte reads takes a credit every four cycles, so
        each credit must be usable again 64 cycles after it was taken. The loop takes 16
        cycles uncontended, which leaves 48 for waits in the lane, in staging and behind other
-       responses at the port (Tag credit loop)
+       responses at the port (Tag credit loop). Sixteen keep a vault at full rate while the
+       other vaults' responses take at most 36% of the port over any 500 cycles (the readout
+       run in Tag credit loop)
    * - Tag queue depth
      - 64 per link
      - Four partitions times sixteen credits, so the queue never fills
@@ -369,6 +374,13 @@ Capture is timed by the func constraints. Clock gates take scan_en on their test
 The clocks are asynchronous. Every crossing goes through config_sync, status_sync or a reset
 status synchronizer, and has set_max_delay of at most one core period with hold cut.
 
+The partitions allocate with a captured CONTROL value from the third core_clk edge after the
+capture, because of the two stages in reset_control and the allocator's input register. A
+STATUS read can return CONFIG_DONE 1 at the end of a data phase just over four fabric_clk
+cycles after the capture. With the core_clk period at most twice the fabric_clk period, as the
+interface description requires, that is more than two core_clk periods, so every core_clk edge
+after such a read is the third after the capture or later.
+
 The top's clock tree delivers core_clk to each partition's clock pin early by the partition's
 own insertion delay, taken per corner from the partition run, so that the partitions' registers
 and the top's registers share one mean arrival. The vault ports go straight from the die edge
@@ -419,8 +431,9 @@ Core reset alone
   gets an ERROR response. CONTROL keeps its value.
 
 Fabric reset alone
-  Returns the registers to their reset values and sends the new CONTROL to the core. A slot
-  keeps the mode that it was allocated with, so traffic continues.
+  Returns CONTROL and STATUS to their reset values and sends the new CONTROL to the core. The
+  counters are kept in the core domain and keep counting through it. A slot keeps the mode that
+  it was allocated with, so traffic continues.
 
 Handshakes
   The handshakes are four-phase, with each side's control flops on its own reset. The data

@@ -61,7 +61,7 @@ handoff`, unless the row names another run. runs/runs.csv has every judged run.
 | Port throughput | 217.6 Gb/s | 217.6 | sign-off bench (`+test=workload`), both levels |
 | Vault at full rate beside light traffic | 108.8 Gb/s | 108.8, and with every seed from 1 to 500 | sign-off bench (`+test=tagstall`); seed sweep at cef8c1b (doc/spec.rst, Verification) |
 | Vault at full rate beside 128-byte bursts | 108.8 Gb/s | 108.22 in release 1.0.1's RTL (a listed miss); 108.80 with no readout cycle lost on main | sign-off bench (`+test=latency +then=readout +seed=21`) at 66ded07's RTL and in CI at 630dee3; `make readout-probe` (runs/readout.rst) |
-| Staging fill, rsp_ready held low | all 128 entries usable | highest occupancy 125 beats | `make staging-probe` in the release build |
+| Staging fill, rsp_ready held low | all 128 entries usable | 128 beats held: 125 in the macros, 3 read into the port | `make staging-probe` in the release build; run record Header FIFO at 32 |
 | Coverage | 90% of lines and branches | 100% and 100% (rob_vault); 100% and 99.25% (tanager_rob) | sign-off coverage, release build |
 | Mutants | 85% of all, 70% of control | 29 of 30 and 19 of 20 (rob_vault); 28 of 30 and 17 of 20 (tanager_rob) | sign-off mutants, release build |
 | rob_vault setup SS, hold FF | no miss | +29.0 ps; +7.9 ps in func and scan_shift | rob_vault-final-6 |
