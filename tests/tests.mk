@@ -220,7 +220,7 @@ flat-timing-broken: $(FLAT_DIR)/rob_vault.v $(FLAT_DIR)/tanager_rob.v flow/flat_
 	@echo "the flat run refused all three, as it must"
 
 # STAGING OCCUPANCY
-# The RTL bench with a probe bound into staging_fifo, on the staging test. A file in STAGING_RTL
+# The RTL bench with a probe bound into the top, on the staging test. A file in STAGING_RTL
 # replaces the file of the same name in rtl/, so that an older copy can be put to the same test.
 STAGING_RTL ?= rtl
 STAGING_TEST ?= +test=staging
@@ -239,6 +239,7 @@ staging-probe:
 		|| { tail -30 $(STAGING_DIR)/verilator.log; exit 1; }
 	@$(STAGING_DIR)/obj/Vtanager_rob_tb $(STAGING_TEST) > $(STAGING_DIR)/run.log 2>&1; status=$$?; \
 	grep -E '^(staging|BENCH)' $(STAGING_DIR)/run.log; \
-	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(STAGING_DIR)/run.log || ! grep -q '^BENCH PASS' $(STAGING_DIR)/run.log; then \
+	if [ $$status -ne 0 ] || grep -q 'BENCH FAIL' $(STAGING_DIR)/run.log || ! grep -q '^BENCH PASS' $(STAGING_DIR)/run.log \
+		|| ! grep -q '^staging highest occupancy' $(STAGING_DIR)/run.log; then \
 		[ $$status -eq 0 ] || tail -5 $(STAGING_DIR)/run.log; echo "FAIL the staging probe run on $(STAGING_RTL)"; exit 1; \
 	fi
