@@ -9,9 +9,11 @@ interface description, and the reasons behind the plan in the specification. The
 what a chip integrator needs beyond the hand-off views: GDS, LEF, Liberty at SS, TT and FF,
 netlist, SPEF and the SDC of each mode.
 
-Every figure measured on a layout names the run that made it. The layouts of this hand-off are
-rob_vault-final-4 and tanager_rob-final-6, release 1.0, built by one ``make signoff`` from a clean
-clone of commit 560aa19; both give SIGNOFF PASS, and ``signoff run --release`` passes on both.
+Every figure measured on a layout names the run that made it. The layouts of this hand-off,
+release 1.1, are rob_vault-final-7 and tanager_rob-final-13. They were built by one ``make
+signoff`` from a clean clone of commit 3c0d98f, and both give SIGNOFF PASS. The hand-off was
+written at commit e85b057, whose changes since 3c0d98f touch no layout input.
+``signoff run --release`` passes on both at e85b057.
 
 Outline and pins
 ----------------
@@ -76,7 +78,7 @@ pins sit straight under the pins of their partition, and the pins on the top edg
      - 446.51 to 586.00
    * - Top
      - M5
-     - scan_in[88], scan_out[88]
+     - scan_out[88], scan_in[88]
      - 226.33, 226.57
    * - Top
      - M5
@@ -183,7 +185,7 @@ The top places its partitions on the same grid for the same reason.
      - Supply
      - LEF obstruction
    * - rob_vault
-     - M2 to M6 (clock on M4 to M6)
+     - M2 to M6 (clock on M5 and M6)
      - M1 and M2 rails, M5 and M6 straps, pins on M6
      - M1 to M6, x = 1.08 to 142.34 um, full height
    * - tanager_rob
@@ -192,8 +194,9 @@ The top places its partitions on the same grid for the same reason.
        and M9 mesh, pins on M9
      - M1 to M9, x = 1.296 to 588.396 um, full height
 
-M8 and M9 carry power alone, and no signal was routed on them (tanager_rob-final-6). The obstruction covers every metal layer over the whole block. No chip wire can cross a
-quadrant, and every connection to it is made at the edge pins on M5 or the supply straps on M9.
+M8 and M9 carry power alone, and no signal was routed on them (tanager_rob-final-13). The
+obstruction covers every metal layer over the whole block. No chip wire can cross a quadrant,
+and every connection to it is made at the edge pins on M5 or the supply straps on M9.
 
 The project sets no keep-out outside the outline, and a copy needs none for its own cells. The
 chip must still leave the following clear:
@@ -237,18 +240,22 @@ Clocks
      - 75 / 8 ps
 
 The clocks are asynchronous to each other, and no phase relation between them is needed. The
-core_clk pin drives one BUFx16f right under it and nothing else, so that the pin's capacitance in
-the views is all that a driver sees (Timing views). From that buffer, a trunk of BUFx16f cells in
-the band's lowest row takes core_clk to the four partition clock pins, and the tree builder makes
-the top's register tree below a feed buffer beside the pin. Delay
-cells on the feed and the trunk put the partitions' registers on the top registers' mean
-arrival (the run record tanager_rob clock tree, Trunk).
+core_clk period must still be at most twice the fabric_clk period (the interface description),
+so that an allocation sampled at any core_clk edge after a STATUS read that returned
+CONFIG_DONE 1 takes its mode from the new CONTROL.
+
+The core_clk pin drives one BUFx16f right under it and nothing else, so that the pin's
+capacitance in the views is all that a driver sees (Timing views). From that buffer, a trunk of
+BUFx16f cells in the band's lowest row takes core_clk to the four partition clock pins, and the
+tree builder makes the top's register tree below a feed buffer beside the pin. Delay cells on the
+feed and the trunk put the partitions' registers on the top registers' mean arrival (the run
+record tanager_rob clock tree, Trunk).
 
 The insertion delay is the mean of the registers' clock arrivals, measured with the SDC's BUFx4
 driving the clock pin. Skew is the spread over all registers of the clock, and port skew the
 largest distance of a register that starts or ends a port path from that mean.
 
-.. list-table:: Clock figures of tanager_rob-final-6, extracted
+.. list-table:: Clock figures of tanager_rob-final-13, extracted
    :header-rows: 1
 
    * - Corner
@@ -260,40 +267,42 @@ largest distance of a register that starts or ends a port path from that mean.
      - fabric_clk skew (ps)
      - fabric_clk port skew (ps)
    * - SS
-     - 401.1
-     - 367.2 to 442.7
-     - 75.5
-     - 26.2
-     - 112.4
-     - 9.9
-     - 5.2
+     - 409.5
+     - 371.1 to 543.2
+     - 172.1
+     - 51.7
+     - 109.0
+     - 5.9
+     - 3.1
    * - TT
-     - 292.7
-     - 267.1 to 333.9
-     - 66.8
-     - 19.5
-     - 82.4
-     - 8.6
-     - 4.3
+     - 305.7
+     - 276.5 to 425.3
+     - 148.8
+     - 48.0
+     - 79.3
+     - 5.0
+     - 2.5
    * - FF
-     - 231.8
-     - 209.4 to 272.2
-     - 62.7
-     - 20.7
-     - 66.2
-     - 8.0
-     - 3.9
+     - 246.8
+     - 222.5 to 358.8
+     - 136.3
+     - 46.4
+     - 63.3
+     - 4.6
+     - 2.4
 
 The specification limits port skew to 5% of the period (58.8 ps on core_clk, 125 ps on
 fabric_clk, 500 ps in scan_shift), and clock slew at the registers to 60 ps at TT
-(44.9 ps on tanager_rob-final-6). The worst core_clk port register is response_merge's header
-read pointer, 26.2 ps before the mean at SS.
+(49.4 ps on tanager_rob-final-13). The worst core_clk port register is an entry of
+response_merge lane[3]'s beat store (entries[145]), 51.7 ps after the mean at SS. The range
+reaches far above the mean because of late leaves that the tree builder made (the run
+record Clean builds for sixteen tag credits, at 9074820 and 3c0d98f).
 
 Inside the quadrant, each partition's registers sit one partition insertion delay behind its
-clock pin. That delay is 192.4, 142.4 and 114.3 ps at SS, TT and FF (rob_vault-final-4, from
-the pin, without a driver). The trunk was balanced at SS, and the partition registers sit -4.2,
-+12.0 and +21.8 ps from the top's mean at SS, TT and FF (tanager_rob-cts-12, a placement
-estimate on the 16-header layout, not measured again since).
+clock pin. That delay is 190.5, 141.2 and 113.1 ps at SS, TT and FF (rob_vault-final-7, from
+the pin, without a driver). The trunk was balanced at SS, and the partition registers sit -7.4,
++4.5 and +10.9 ps from the top's mean at SS, TT and FF (tanager_rob-cts-14, the tree stage's
+estimate before routing, not measured on the routed layout).
 
 Every port delay in the top's SDC counts from a reference register whose arrival is nearest the
 mean of its clock. The budgets therefore assume that the chip's registers on the far side of a
@@ -305,10 +314,10 @@ could be met at one corner only, because long trunk wires scale less with the co
 register tree does (the run record tanager_rob clock tree, Trunk). A chip tree meets the same
 limit, and whatever remains at the other corners must come out of the port budgets.
 
-The Liberty views of the tanager_rob-final-6 hand-off give core_clk a min_clock_tree_path and a
-max_clock_tree_path that the timing model writer does not set to the mean. At every corner the
-minimum of the rising edge exceeds its maximum (319.8 against 198.7 ps at SS), and at TT and FF
-that of the falling edge too. The table above is the figure to balance against.
+The Liberty views of tanager_rob-final-13 give core_clk a min_clock_tree_path and a
+max_clock_tree_path that the timing model writer does not set to the mean. They span the
+registers' arrivals instead (357.9 and 545.1 ps for the rising edge at SS, at a clock slew of
+10 ps). The mean in the table above is the figure to balance against.
 
 Power
 -----
@@ -384,19 +393,19 @@ rate, rsp_ready high) at TT, divided by the 0.70 V of that corner.
    * - One partition
      - 62.2
      - 88.9
-     - rob_vault-final-4
+     - rob_vault-final-7
    * - One quadrant
-     - 291.1
-     - 416
-     - tanager_rob-final-6
+     - 292.8
+     - 418
+     - tanager_rob-final-13
    * - One bump, mean over 33 per rail
      -
-     - 12.6
-     - tanager_rob-final-6
+     - 12.7
+     - tanager_rob-final-13
    * - Four quadrants
-     - 1,164
-     - 1,663
-     - tanager_rob-final-6
+     - 1,171
+     - 1,673
+     - tanager_rob-final-13
 
 The specification allows 3% of static drop per rail and splits it between the levels, 1.0% to
 the partition from its M6 pins and 2.0% to the quadrant from the bump points to the partition
@@ -414,28 +423,27 @@ network comes on top of it.
      - Run
    * - rob_vault, from its M6 pins
      - 1.0%
-     - 0.76% (5.3 mV)
-     - 0.67% (4.7 mV)
-     - rob_vault-final-4
+     - 0.80% (5.6 mV)
+     - 0.63% (4.4 mV)
+     - rob_vault-final-7
    * - tanager_rob, from the bump points
      - 2.0%
      - 1.90% (13.3 mV)
      - 1.90% (13.3 mV)
-     - tanager_rob-final-6
+     - tanager_rob-final-13
    * - Sum of the worst points
      - 3.0%
-     - 2.66%
-     - 2.57%
+     - 2.70%
+     - 2.53%
      -
    * - Left of the 3%
      - 0
-     - 0.34% (2.4 mV)
-     - 0.43% (3.0 mV)
+     - 0.30% (2.1 mV)
+     - 0.47% (3.3 mV)
      -
 
-The flow's own estimate (``make tanager_rob-ir``) read 1.89% on each rail on tanager_rob-final-4
-and was not run again on tanager_rob-final-5 or -6. Sign-off reads 1.8999% on VDD and 1.8963% on
-VSS on tanager_rob-final-6, so the top's share is all but used.
+Sign-off reads 1.9009% on VDD and 1.8976% on VSS on tanager_rob-final-13, so the top's share is
+all but used. The flow's own estimate (``make tanager_rob-ir``) was not run on this layout.
 
 Resets
 ------
@@ -475,7 +483,8 @@ What the chip must provide:
   tagL_valid are low.
 - After a fabric reset, CONTROL is 0 and every link is unordered. Software that wants ordered
   links writes CONTROL and waits for STATUS.CONFIG_DONE before the controllers allocate, since a
-  slot keeps the mode that it was allocated with.
+  slot keeps the mode that it was allocated with. This is safe only under the clock ratio of the
+  Clocks section.
 
 The SDC bounds each reset pin to the registers by one core period (1,176 ps, without clock
 latency) and cuts its hold, in both modes. In test_mode the synchronizers are bypassed and the
@@ -531,22 +540,22 @@ flops stay out of the chains.
    * - 12N+11 to 12N
      - 12 in partition N
      - core_clk
-     - 320 to 321
-     - rob_vault-final-4
+     - 321 to 322
+     - rob_vault-final-7
    * - 87 to 48
      - 40 in the top
      - core_clk
-     - 407 to 408
-     - tanager_rob-final-6
+     - 450
+     - tanager_rob-final-13
    * - 88
      - 1 in the top
      - fabric_clk
      - 154
-     - tanager_rob-final-6
+     - tanager_rob-final-13
 
 Shift runs in the scan_shift mode, with test_mode and scan_en at 1 and both clocks at 10 ns on
-their own pins. Capture is timed by the func constraints. On tanager_rob-final-6, shift has
-+799.7 ps of setup slack at SS and +7.1 ps of hold slack at FF, and the scan shift simulation
+their own pins. Capture is timed by the func constraints. On tanager_rob-final-13, shift has
++649.0 ps of setup slack at SS and +5.458 ps of hold slack at FF, and the scan shift simulation
 passed on all 89 chains of the final netlist with no failure.
 
 Port budgets
@@ -633,41 +642,41 @@ The budgets are what the quadrant was signed off against. A chip that uses less 
 a budget allows needs nothing more. A chip that needs more must have the quadrant timed again
 with the new numbers. The slack below shows how much room each group has inside the quadrant.
 
-.. list-table:: Worst flat slack through the ports in func mode, tanager_rob-final-6 (ps)
+.. list-table:: Worst flat slack through the ports in func mode, release 1.1 (ps)
    :header-rows: 1
 
    * - Ports
      - Setup, SS
      - Hold, FF
    * - Vault inputs
-     - +54.8
-     - +25.2
+     - +25.4
+     - +37.0
    * - Vault outputs
-     - +376.8
-     - +89.6
+     - +329.7
+     - +92.0
    * - rsp_ready
-     - +5.2
-     - +50.8
+     - +24.6
+     - +39.7
    * - tagL_ready
-     - +29.1
-     - +54.9
+     - +11.3
+     - +38.0
    * - Response outputs
-     - +241.7
-     - +46.8
+     - +250.0
+     - +44.2
    * - Tag outputs
-     - +251.9
-     - +59.9
+     - +255.9
+     - +76.4
    * - AHB inputs
-     - +659.6
-     - +18.5
+     - +610.8
+     - +28.5
    * - AHB outputs
-     - +761.9
-     - +70.8
+     - +731.8
+     - +79.6
 
-The figures come from the flat sessions of ``make liberty-compare`` in the release build's
-hand-off (rob_vault-final-4 and tanager_rob-final-6), which time each port into the registers of
-the top and of the partitions. rsp_ready leaves almost no setup room (+5.2 ps), and tagL_ready
-and the vault inputs little, so a chip should not plan on more outside time there.
+The figures come from the flat sessions of ``make liberty-compare`` in release 1.1's hand-off
+(rob_vault-final-7 and tanager_rob-final-13), which time each port into the registers of the top
+and of the partitions. tagL_ready leaves the least setup room (+11.3 ps), and rsp_ready and the
+vault inputs about 25 ps, so a chip should not plan on more outside time there.
 
 An integrator may change the following without new timing of the quadrant:
 
@@ -675,9 +684,10 @@ An integrator may change the following without new timing of the quadrant:
   Liberty meets the budgets. The views that the current flow writes carry the kit's
   max_transition on every input and, on every output, its driver's max_capacitance less the
   block's own wire load.
-- Slower clocks. Every setup check and crossing bound was met at the nominal periods. The reset
-  lengths then count the slower cycles, and the register read latency of the interface
-  description grows with them.
+- Slower clocks, as long as the core_clk period stays at most twice the fabric_clk period
+  (Clocks), which allows a core_clk period of up to 5 ns at the nominal fabric_clk. Every setup
+  check and crossing bound was met at the nominal periods. The reset lengths then count the
+  slower cycles, and the register read latency of the interface description grows with them.
 
 test_mode and scan_en must be 0 in functional operation. The uncertainties (34 and 8 ps on
 core_clk, 75 and 8 ps on fabric_clk) are the only allowance for jitter and for skew to the
@@ -718,9 +728,9 @@ Each corner has two libraries:
 
 A chip reads both: ``read_liberty -max LEVEL_CORNER.lib`` and ``read_liberty -min
 LEVEL_CORNER_min.lib``, or ``-corner`` with each. A timer that reads the late library alone times
-output hold from the late arc, which is optimistic by up to about 20 ps, and by up to 160 ps at
-ahb_hreadyout, whose earliest path is much shorter than its latest. The top's flow reads the
-partition's views the same way.
+output hold from the late arc. In the SS views of tanager_rob-final-13 that is optimistic by up
+to 31 ps (rsp_valid), and by 78 ps at ahb_hresp and 197 ps at ahb_hreadyout, whose earliest
+paths are much shorter than their latest. The top's flow reads the partition's views the same way.
 
 ``make liberty-compare`` checks the views against flat timing of the same build, at SS, TT and
 FF:
@@ -741,15 +751,9 @@ that runs through the views, so a view's error can be covered only by it. Hold's
 chip pass a path that flat timing fails, with no margin left to catch it. We hold setup to the
 same figure, under a quarter of its uncertainty, which leaves the rest for the chip clock's
 jitter. One tolerance serves both directions, because a pessimistic view costs the chip repair
-effort and wrongly placed hold buffers. The tolerance had been 10 ps, the difference that
-remained on the layouts before release 1.0, with no derivation behind it.
+effort and wrongly placed hold buffers.
 
-On the release 1.0 layouts, with only the views written again, both comparisons pass within
-5.9 ps at every corner and group. Before, the top's views were up to 11.2 ps optimistic in output
-setup at SS, and the partition's views were off by up to 53.9 ps at inputs driven through long
-top wires (runs/liberty_views.rst).
-
-Release 1.0.1's hand-off, compared with flat timing of its own build (largest difference at one
+Release 1.1's hand-off, compared with flat timing of its own build (largest difference at one
 port or pin, model less flat, in ps):
 
 .. list-table::
@@ -761,32 +765,34 @@ port or pin, model less flat, in ps):
      - FF setup / hold
      - Verdict
    * - Partition, every pin group of the four copies
-     - +3.8 / -3.2
-     - +5.2 / -3.8
-     - +4.9 / -5.2
+     - +4.1 / -3.4
+     - +5.5 / -4.4
+     - +5.4 / -4.6
      - pass
    * - Top, AHB inputs and outputs (fabric_clk)
-     - +1.7 / +1.6
-     - +1.3 / +1.2
-     - +1.1 / +1.0
+     - +2.0 / +1.9
+     - +1.8 / +1.6
+     - +1.6 / +1.4
      - pass
    * - Top, vault, rsp and tag inputs (core_clk)
-     - +8.7 / -7.9
-     - +7.4 / -7.4
-     - +6.0 / -6.1
-     - miss at SS in setup
+     - +2.2 / +1.7
+     - +1.7 / +1.0
+     - +1.4 / +0.3
+     - pass
    * - Top, vault, response and tag outputs (core_clk)
-     - -8.6 / +9.2
-     - -7.1 / +7.4
-     - -5.9 / +5.6
-     - miss at SS
+     - -1.5 / +3.4
+     - -1.0 / +2.2
+     - -0.9 / +1.8
+     - pass
 
-The top's views miss at SS by up to 1.2 ps, with one offset of about 8 ps in every core_clk
-group, as if the model's clock reached the port registers later than flat timing's. A chip
-timing the quadrant with them sees its core_clk inputs up to 8.7 ps optimistic in setup and its
-outputs up to 9.2 ps optimistic in hold at SS, against 8 ps of hold uncertainty; at TT and FF the
-views hold the tolerance. The cause has not been traced (runs/liberty_views.rst, Release 1.0.1
-build).
+Both comparisons pass at every corner. The top's views agree with flat timing within 3.4 ps
+(vault output hold at SS), and the partition's within 5.5 ps (out_bus output setup at TT). The
+core_clk groups used to carry an offset of about 8 ps at SS. It was the step of the SDC's BUFx4
+driver into the view's clock pin, which lumps the whole port net into one capacitance, while
+flat timing drives the routed net, whose far end its resistance hides from the driver. The
+buffer under the core_clk pin (Clocks) leaves the port net one buffer's input and about 1 um of
+wire, and in this build it removed the offset (runs/liberty_views.rst, The core_clk offset:
+cause and fix, and Release 1.1 build).
 
 36 AHB inputs have no arcs (ahb_hburst, ahb_hprot, ahb_htrans[0] and ahb_hwdata[31:4]), since
 the design does not read them, and flat timing leaves them unconstrained as well. VDD and VSS
@@ -795,12 +801,12 @@ appear in the views as plain input pins.
 The SDC of each mode in the hand-off stands alone. The project's SDC finds its reference
 registers through a helper of the sign-off tool, and the hand-off copy names the register that
 the helper found on the routed tree and propagates the clocks, as the helper does once the tree
-is built. The partition's func copy gave the same worst setup and hold slack as the original.
+is built. The copies of this hand-off were not timed against the originals.
 
 Hand-off files
 --------------
 
-.. list-table:: Hand-off files, ``make handoff`` at commit 8a27542 in the release build's clone, on rob_vault-final-4 and tanager_rob-final-6 (32 files, 20 min 18 s on 8 threads)
+.. list-table:: Hand-off files, ``make handoff`` at commit e85b057 in the release build's clone, on rob_vault-final-7 and tanager_rob-final-13 (33 files, about 31 minutes on 8 threads)
    :header-rows: 1
 
    * - Folder
@@ -808,46 +814,46 @@ Hand-off files
      - Bytes
    * - rob_vault
      - rob_vault.gds
-     - 46,109,796
+     - 46,324,804
    * - rob_vault
      - rob_vault.lef
      - 73,274
    * - rob_vault
      - rob_vault_SS.lib, _TT.lib, _FF.lib (late)
-     - 389,509; 388,948; 388,527
+     - 823,260; 819,332; 819,443
    * - rob_vault
      - rob_vault_SS_min.lib, _TT_min.lib, _FF_min.lib (early)
-     - 389,513; 388,952; 388,531
+     - 823,264; 819,336; 819,447
    * - rob_vault
      - rob_vault.v
-     - 4,770,952
+     - 4,783,827
    * - rob_vault
      - rob_vault.spef
-     - 47,176,058
+     - 47,283,962
    * - rob_vault
      - rob_vault.func.sdc, .scan_shift.sdc
-     - 2,451; 2,468
+     - 2,460; 2,473
    * - tanager_rob
      - tanager_rob.gds
-     - 210,526,856
+     - 217,801,436
    * - tanager_rob
      - tanager_rob.lef
      - 255,902
    * - tanager_rob
      - tanager_rob_SS.lib, _TT.lib, _FF.lib (late)
-     - 1,185,066; 1,184,552; 1,183,445
+     - 2,666,101; 2,669,646; 2,670,344
    * - tanager_rob
      - tanager_rob_SS_min.lib, _TT_min.lib, _FF_min.lib (early)
-     - 1,185,061; 1,184,556; 1,183,449
+     - 2,666,042; 2,669,650; 2,670,348
    * - tanager_rob
      - tanager_rob.v
-     - 11,874,904
+     - 13,089,377
    * - tanager_rob
      - tanager_rob.spef
-     - 134,397,832
+     - 145,734,161
    * - tanager_rob
      - tanager_rob.func.sdc, .scan_shift.sdc
-     - 5,612; 4,897
+     - 5,623; 4,923
    * - timing
      - budget.rst (the port budget record)
      - 12,878
@@ -856,16 +862,22 @@ Hand-off files
      - 2,555
    * - timing
      - flat_SS_func_paths.rpt, flat_SS_scan_shift_paths.rpt
-     - 56,994; 56,590
+     - 59,096; 59,718
    * - timing
      - flat_FF_func_paths.rpt, flat_FF_scan_shift_paths.rpt
-     - 56,378; 56,304
+     - 59,308; 60,212
    * - timing
-     - liberty_against_flat.txt
-     - 3,042
+     - liberty_against_flat.txt (the top's views)
+     - 2,735
+   * - timing
+     - partition_liberty_against_flat.txt (the partition's views)
+     - 3,377
    * - top
      - commit.txt, manifest.sha256
-     - 41; 3,038
+     - 41; 3,146
+
+manifest.sha256 lists the other 33 files with their SHA-256 sums, and commit.txt holds the commit
+that wrote the hand-off.
 
 The netlists are written without taps, fill and decap, as the checks read them. The top's GDS
 holds the partitions' layout, the SPEF of each level holds its own nets, and the top's netlist
@@ -883,23 +895,24 @@ These figures rest on views or models that are known to be approximate:
   assumption.
 - Every figure at SS, TT and FF that depends on wires. The kit has one set of extraction rules,
   so each level writes one SPEF that serves all three corners, and the wire capacitance is the
-  same at each (99.6 pF in the top, tanager_rob-final-6). This covers setup and hold, the clock
+  same at each (110.3 pF in the top, tanager_rob-final-13). This covers setup and hold, the clock
   insertion delays, skew and port skew, the flat timing, and the Liberty views of both levels,
   which were written from that SPEF.
-- Power (62.2 mW a partition, 291.1 mW a quadrant; rob_vault-final-4, tanager_rob-final-6). The macros' power is what their typical
-  Liberty states and an estimate of 1.5 mW for each, and the activity comes from a simulation
-  without cell delays, so glitch power is left out.
-- Static drop (0.76% and 0.67%, 1.8999% and 1.8963%; the same runs). It rests on the power above and on the bump
-  plan of the Power section. The flow's own estimate also gives M8 and M9 the sheet resistance
-  of M7, which the kit leaves out.
+- Power (62.2 mW a partition on rob_vault-final-7, 292.8 mW a quadrant on tanager_rob-final-13).
+  The macros' power is what their typical Liberty states and an estimate of 1.5 mW for each, and
+  the activity comes from a simulation without cell delays, so glitch power is left out.
+- Static drop (0.80% and 0.63% in the partition, 1.9009% and 1.8976% in the top, on VDD and VSS,
+  the same runs). It rests on the power above and on the bump plan of the Power section. The
+  flow's own estimate also gives M8 and M9 the sheet resistance of M7, which the kit leaves out.
 - Cell counts from synthesis, which the specification treats as estimates.
 
 Checks not run
 --------------
 
-Both levels gave SIGNOFF PASS on the layouts of this hand-off (rob_vault-final-4 and
-tanager_rob-final-6), in the release build's ``make signoff`` and in ``signoff run --release``.
-Sign-off's pending list is empty. The following was not checked or was checked only in part.
+Both levels gave SIGNOFF PASS on the layouts of this hand-off (rob_vault-final-7 and
+tanager_rob-final-13) in the release build's ``make signoff``. ``signoff run --release`` passes
+on both at e85b057. Sign-off's pending list is
+empty for release 1.1. The following was not checked or was checked only in part.
 
 .. list-table::
    :header-rows: 1
@@ -913,20 +926,17 @@ Sign-off's pending list is empty. The following was not checked or was checked o
        levels check is not applicable, since it holds no hardened block
    * - DRC
      - Sampled on 177 of the top's 885 windows and 36 of the partition's 120. Markers in rules
-       that stock blocks break too are not judged (791,142 in 16 rules at the top, tanager_rob-final-6). The SRAM
-       macros are black boxes. Nothing across the outline is checked
+       that stock blocks break too are not judged (789,514 in 17 rules at the top on
+       tanager_rob-final-13, 13,695 in 12 rules on rob_vault-final-7). The SRAM macros are
+       black boxes. Nothing across the outline is checked
    * - LVS
      - The kit has no LVS deck. Metal and vias were traced to the cells' pins, and no device
        was extracted. The top traces the partition to its pins only, and the SRAM macros are
        black boxes
-   * - Lock
-     - Not applicable in the partition's sign-off step of the release build's ``make signoff``,
-       whose clone had no lock folder beside it; passed in both release runs and in the top's
-       step
    * - Liberty against flat timing
-     - Within 8 ps at every port and partition pin group (Timing views). The partition pins
-       were compared at SS and FF only, and each view is exact only at the slews of its table
-       indexes, between which a timer interpolates
+     - Within 8 ps at every port and partition pin group at SS, TT and FF (Timing views). Each
+       view is exact only at the slews of its table indexes, between which a timer
+       interpolates. ``make liberty-compare-broken`` was not run on these views
    * - Flat timing
      - Run at SS and FF only, with one SPEF per level for both corners
    * - Power integrity
@@ -940,12 +950,16 @@ Sign-off's pending list is empty. The following was not checked or was checked o
 
 These points stay open:
 
-- Hold at FF keeps +7.1 ps at the top and +7.9 ps in the partition, over the 5 ps that routes
-  of one global route have moved it by. The top's margin comes from this build's route: the
-  stages that make hold did not change from tanager_rob-final-5, whose route kept +1.8 ps at ten
-  endpoints whose RVT hold buffers no flavour swap slows (the run record tanager_rob closure,
-  Release build).
-- Setup at SS is met by 12.8 ps at the top and by 5.2 ps in flat timing, on the path from
-  rsp_ready into response_merge's header read pointer.
-- The drop margin is all but used, 1.8999% against 2.0%, and is set by the bump columns'
+- Hold at FF keeps +5.458 ps at the top and +7.2 ps in the partition, little more than the 5 ps
+  that routes of one global route have moved it by (the run record tanager_rob closure, Hold).
+  Both worst paths are shift hops into a scan input, at the top from response_merge lane[0]'s
+  beat store entries[943] to entries[1717]. The top's route left +3.9 ps, and its ECO's flavour
+  swaps left three lane[0] scan inputs between 5.5 and 7.8 ps, under its 8 ps target (the run
+  record Clean builds for sixteen tag credits, at 9074820 and 3c0d98f).
+- Setup at SS is met by 8.9 ps at the top and in flat timing, on the path from reset_control's
+  partition[0] reset stage to the enable of a clock gate clone in response_merge lane[2]. The
+  top's detailed route had missed setup by 34.7 ps at SS, from the core_clk tree's 172.1 ps
+  skew, and the ECO mended it with flavour swaps alone (the same record).
+- core_clk port skew is 51.7 ps at SS against the 58.8 ps limit (Clocks).
+- The drop margin is all but used, 1.9009% against 2.0%, and is set by the bump columns'
   distance from the partitions' centres.

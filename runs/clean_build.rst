@@ -92,7 +92,34 @@ check, on the bench at 3c0d98f, caught 26 of 30 and 17 of 20. Flat timing passed
 session (556 s) and refused all three broken inputs (85 s).
 
 ``make signoff`` at 3c0d98f ended ``make signoff: PASS`` after 4 h 1 min (14,474 s), and renewed
-runs/signoff.csv. ``make handoff`` and the ``--release`` runs have no verdict in this record.
+runs/signoff.csv.
+
+The clone was then brought to commit e85b057, whose changes since 3c0d98f are the bench, the
+staging probe, records and documents, and none of the layouts' inputs. In it, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+     - Last line
+   * - ``make handoff NUM_THREADS=8``
+     - about 31 min
+     - Liberty against flat timing: within 8 ps; hand-off of 33 files in build/release/handoff
+   * - ``signoff run signoff/rob_vault.toml -j 6 --release``
+     - 676 s
+     - SIGNOFF PASS rob_vault: 29 passed
+   * - ``signoff run signoff/tanager_rob.toml -j 8 -D vault_views=build/rob_vault/views --release``
+     - 2,537 s
+     - SIGNOFF PASS tanager_rob: 30 passed
+   * - ``make staging-probe``
+     - current
+     - staging highest occupancy 125 beats in the macros, 128 of 128 entries in use
+
+The hand-off's commit.txt names e85b057 with no modified file. The first hand-off attempt, at
+3c0d98f, had been stopped in its Liberty comparison and left no verdict. The release runs'
+bench, coverage and mutant figures are those of the bench at e85b057: rob_vault 100% of lines
+and branches, mutants 28 of 30 and 19 of 20; tanager_rob 100% of lines and 99.25% of branches, mutants 28 of 30 and 17 of 20.
 
 The late leaves come from the tree builder, not from the flow's leaf splits. At the end of the
 tree stage the tree already holds 8 max_length buffers, among them the one that feeds leaf 64

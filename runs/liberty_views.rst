@@ -406,3 +406,91 @@ choosing the driver that a chip will use. The fix is in the layout (commit 99d7c
 flow/tanager_rob/cts.tcl, PORT BUFFER): the core_clk port drives one BUFx16f right under its pin
 and nothing else, and that buffer feeds the register feed and the trunk's root. The port's net is
 then 1 um of wire and one buffer's input, which any driver sees whole.
+
+Release 1.1 build
+-----------------
+
+``make handoff NUM_THREADS=8`` ran in the clone of the clean build at 3c0d98f (rob_vault-final-7
+and tanager_rob-final-13, with the buffer under the core_clk pin), at commit e85b057, whose layout
+inputs are those of 3c0d98f. It wrote the top's views one corner a session and compared both
+levels' views with flat timing of the same build:
+
+.. code-block:: text
+
+   Liberty against flat timing: within 8 ps
+   hand-off of 33 files in build/release/handoff
+
+Largest difference at one port, model less flat, in ps, release 1.0.1's build / release 1.1's:
+
+.. list-table:: The top's Liberty at the top's ports
+   :header-rows: 1
+
+   * - Ports
+     - Setup SS
+     - Hold SS
+     - Setup TT
+     - Hold TT
+     - Setup FF
+     - Hold FF
+   * - Vault inputs
+     - +8.5 / +2.2
+     - -6.6 / +1.7
+     - +7.1 / +1.7
+     - -6.0 / +1.0
+     - +5.3 / +1.4
+     - -4.8 / +0.3
+   * - Vault outputs
+     - -8.6 / -1.5
+     - +9.2 / +3.4
+     - -7.1 / -1.0
+     - +7.4 / +2.2
+     - -5.3 / -0.9
+     - +5.5 / +1.8
+   * - rsp_ready
+     - +8.5 / +1.6
+     - -7.9 / +0.5
+     - +7.4 / +0.8
+     - -7.1 / +0.2
+     - +5.9 / +0.8
+     - -6.1 / +0.0
+   * - Response outputs
+     - -8.0 / +0.8
+     - +8.3 / +1.4
+     - -7.1 / +0.7
+     - +7.0 / +0.8
+     - -5.9 / +0.6
+     - +5.6 / +0.6
+   * - Tag inputs
+     - +8.7 / +1.7
+     - -7.9 / +0.7
+     - +7.4 / +1.2
+     - -7.4 / +0.4
+     - +6.0 / +0.9
+     - -6.1 / +0.1
+   * - Tag outputs
+     - -8.0 / +0.8
+     - +8.3 / +1.4
+     - -7.1 / +0.7
+     - +7.0 / +0.7
+     - -5.9 / +0.6
+     - +5.6 / +0.5
+   * - AHB inputs
+     - +1.7 / +2.0
+     - -0.3 / -0.7
+     - +1.3 / +1.8
+     - -0.6 / -1.1
+     - +1.1 / +1.6
+     - -0.7 / -1.2
+   * - AHB outputs
+     - -1.0 / -1.3
+     - +1.6 / +1.9
+     - -0.9 / -1.4
+     - +1.2 / +1.6
+     - -0.9 / -1.4
+     - +1.0 / +1.4
+
+The offset of about 8 ps in every core_clk group is gone: the top's views agree with flat timing
+within 3.4 ps at every corner and group (vault output hold at SS). The partition's views agree
+within 5.5 ps at every pin group and corner (out_bus output setup at TT, hold -4.6 ps at FF), as
+in release 1.0.1's build. The liberty-compare row of sign-off's pending list is closed by this
+build. ``make liberty-compare-broken`` was not run on these views.

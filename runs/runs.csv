@@ -115,9 +115,9 @@ rob_vault-grt-11,9074820,rob_vault,10_grt,34.7,0.0,6.2,0,,9993.0,3728.0,"clean b
 rob_vault-grt-12,3c0d98f,rob_vault,10_grt,15.3,0.0,8.0,0,,9993.0,3714.0,"clean build at 3c0d98f: clock on M5 and M6; leaf 15 straight over the macros; port skew 19.9 to 21.3 ps, clock slew 40.0 ps at TT; setup +15.3 ps at SS, hold +8.0 ps at FF; the same as a probe of this stage on 9074820's tree stage with the clock layers changed"
 rob_vault-route-8,3c0d98f,rob_vault,11_route,10.2,0.0,1.6,,0,9993.0,3714.0,"clean build at 3c0d98f: detailed route in 1,050 s, 0 violations, 0 antenna; setup +10.2 ps at SS, hold +1.6 ps at FF"
 rob_vault-eco-6,3c0d98f,rob_vault,13_eco,11.1,0.0,7.2,,0,9993.0,,"clean build at 3c0d98f: ECO in 701 s, 140 nets routed again with 0 violations and 0 antenna"
-rob_vault-final-7,3c0d98f,rob_vault,12_final,11.1,0.0,7.2,0,0,9993.0,3648.9,"clean build at 3c0d98f: SIGNOFF PASS (28 passed) in 496 s; setup +11.1 ps at SS, hold +7.2 ps at FF in func and scan_shift; port skew 22.7 ps, clock skew 44.0 ps; 62.2 mW; IR 0.80%; 25,969 placed cells; 201,379 um of wire; DRC 0; mutants 28 of 30 and 19 of 20; build step 2,406 s"
+rob_vault-final-7,3c0d98f,rob_vault,12_final,11.1,0.0,7.2,0,0,9993.0,3648.9,"clean build at 3c0d98f: SIGNOFF PASS (28 passed) in 496 s; setup +11.1 ps at SS, hold +7.2 ps at FF in func and scan_shift; port skew 22.7 ps, clock skew 44.0 ps; 62.2 mW; IR 0.80%; 25,969 placed cells; 201,379 um of wire; DRC 0; mutants 28 of 30 and 19 of 20; build step 2,406 s; release 1.1: --release run at e85b057 SIGNOFF PASS (29 passed) in 676 s on 6 threads"
 tanager_rob-cts-14,3c0d98f,tanager_rob,9_cts,6.4,0.0,0.7,,,83316.9,,"clean build at 3c0d98f: tree stage in 484 s; core_clk port skew 35.8 ps at SS (warning over the flow's 30 ps), at reset_control core_synchronizer stages[1]; clock slew 47.0 ps at TT"
 tanager_rob-grt-15,3c0d98f,tanager_rob,10_grt,1.5,0.0,15.0,0,,83316.9,,"clean build at 3c0d98f: global route in 3,494 s, four repair rounds; core_clk port skew 70.6, 59.1 and 52.2 ps at SS, TT and FF at reset_control partition[1].reset_stages[0] (leaf 64 at x 192 to 214 um fed from the east half through a max_length buffer); clock slew 50.5 ps at TT; setup +1.5 ps at SS, hold +15.0 ps at FF"
 tanager_rob-route-17,3c0d98f,tanager_rob,11_route,-34.7,-72.8,3.9,,0,83316.9,,"clean build at 3c0d98f: detailed route in 3,465 s, 0 violations, 0 antenna; setup -34.7 ps at SS (lane[3] read pointer clocked at 548.7 ps to write_data[104] at 380.2 ps), hold +3.9 ps at FF; core_clk skew 172.1 ps and port skew 51.7 ps at SS"
 tanager_rob-eco-13,3c0d98f,tanager_rob,13_eco,8.9,0.0,5.5,,0,83316.9,11546.4,"clean build at 3c0d98f: ECO in 286 s, 12 flavour swaps (8 for setup, 2 for hold, 2 for slew), no delay cell, no routed step; 3 lane[0] scan inputs at 5.5 to 7.8 ps of hold under its 8 ps target; its summary file's setup -1,185.9 ps at SS disagrees with its own query and with the final stage, not traced"
-tanager_rob-final-13,3c0d98f,tanager_rob,12_final,8.9,0.0,5.5,0,0,83316.9,11429.2,"clean build at 3c0d98f: SIGNOFF PASS (29 passed) in 2,452 s; setup +8.9 ps at SS, hold +5.458 ps at FF in func and scan_shift; core_clk port skew 51.7 ps, clock skew 172.1 ps, clock slew 49.4 ps at TT; 292.8 mW; IR 1.9009%; 63,164 placed cells; 602,567 um of wire; DRC 0; mutants 26 of 30 and 17 of 20 on the bench at 3c0d98f; build step 8,972 s"
+tanager_rob-final-13,3c0d98f,tanager_rob,12_final,8.9,0.0,5.5,0,0,83316.9,11429.2,"clean build at 3c0d98f: SIGNOFF PASS (29 passed) in 2,452 s; setup +8.9 ps at SS, hold +5.458 ps at FF in func and scan_shift; core_clk port skew 51.7 ps, clock skew 172.1 ps, clock slew 49.4 ps at TT; 292.8 mW; IR 1.9009%; 63,164 placed cells; 602,567 um of wire; DRC 0; mutants 26 of 30 and 17 of 20 on the bench at 3c0d98f; build step 8,972 s; release 1.1: --release run at e85b057 SIGNOFF PASS (30 passed) in 2,537 s on 8 threads, mutants 28 of 30 and 17 of 20 on the bench at e85b057; make handoff at e85b057: Liberty within 8 ps at both levels"
