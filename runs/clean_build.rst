@@ -116,6 +116,11 @@ staging probe, records and documents, and none of the layouts' inputs. In it, at
      - current
      - staging highest occupancy 125 beats in the macros, 128 of 128 entries in use
 
+After the records and documents of release 1.1 were committed (2fc4b00, which also empties
+signoff/pending), the clone was brought to that commit and both release runs were repeated, side
+by side on 6 and 8 threads: ``SIGNOFF PASS rob_vault: 29 passed`` (about 14 minutes) and
+``SIGNOFF PASS tanager_rob: 30 passed`` (3,048 s), with the same figures.
+
 The hand-off's commit.txt names e85b057 with no modified file. The first hand-off attempt, at
 3c0d98f, had been stopped in its Liberty comparison and left no verdict. The release runs'
 bench, coverage and mutant figures are those of the bench at e85b057: rob_vault 100% of lines

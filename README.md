@@ -8,15 +8,16 @@ partition, `rob_vault`, under the top level `tanager_rob`, with 40 SRAM macros.
 
 ![tanager_rob routed: four rob_vault partitions on the bottom edge, the band with the staging macros above](runs/tanager_rob_route.png)
 
-**Release 1.1** holds the RTL with sixteen tag credits (b9c64aa) and the kept reset and
-configuration copies (e571e9f). Its layouts, rob_vault-final-7 and tanager_rob-final-13, were
+**Release 1.1 is commit 2fc4b00.** It holds the RTL with sixteen tag credits (b9c64aa) and the
+kept reset and configuration copies (e571e9f). Its layouts, rob_vault-final-7 and tanager_rob-final-13, were
 built from a clean clone of commit 3c0d98f, with the lock folder beside it, an empty build folder
 and no HOME, by one `make signoff`, which ended in SIGNOFF PASS at both levels with every own
 check passing, in 4 h 1 min (runs/clean_build.rst, Clean builds for sixteen tag credits). The
 commits after 3c0d98f change the bench, the staging probe, records and documents, and no input
 of either layout. In the same clone at commit e85b057, `make handoff` wrote the hand-off and its
 Liberty comparison passed within the 8 ps tolerance at every corner and group, and `signoff run
---release` passed on both configurations. Release 1.1 changes from 1.0.1:
+--release` passed on both configurations, as it did again at 2fc4b00, where signoff/pending is
+empty. Release 1.1 changes from 1.0.1:
 
 - A vault at full rate keeps 108.8 Gb/s beside 128-byte bursts on the other vaults. Each
   partition holds sixteen tag credits a link, the tag queues hold 64 entries, and a streaming
@@ -84,7 +85,7 @@ Closed:
   and passed every own check: scan shift through all 12 and 89 chains and its refusal, the
   four-state reset run and its refusal, the staging probe, flat timing and its refusal, and both
   targets checks with their refusals (runs/clean_build.rst). `signoff run --release` passes on
-  both configurations at e85b057.
+  both configurations at e85b057 and at the release commit 2fc4b00.
 - **A vault at full rate beside 128-byte bursts.** With sixteen tag credits a link and the
   streaming lane's catch-up, vault 2 frees its slots at 108.80 Gb/s in the readout test, which
   failed at 108.22 Gb/s on release 1.0.1's RTL (runs/readout.rst).
@@ -173,7 +174,7 @@ and early sign-off of the placed partition and the top's synthesized netlist, in
 by side on 12 threads (about 8 minutes). Each step's log is in build/ci/logs/. It prints
 `check: N passed, N failed`.
 
-To rebuild release 1.1, check out its commit in a clean clone, with the lock folder beside it,
+To rebuild release 1.1, check out commit 2fc4b00 in a clean clone, with the lock folder beside it,
 and run the following (in the release build, `make signoff` took 4 h 1 min on 8 threads and
 `make handoff` about 31 minutes; the top's detailed route needs about 35 GB of memory, and a
 build whose ECO routes again takes about an hour more):
